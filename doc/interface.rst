@@ -1,0 +1,765 @@
+Interface specification
+=======================
+
+The defect-detection fabric sits in a 10:1 strip between the core complex
+(north) and the uncore (south). Eight match tiles (``dtf_tile``, instances
+``u_tile_0`` to ``u_tile_7``) sit on the switched rail VDD_TRIG, and the
+always-on top (``dtf_top``) on VDD holds the hub links, condition transport,
+recovery register, capture controller, memory BIST, ring node and power-state
+sequencer. This document gives what is seen at the ports and in the registers,
+fully enough to verify the design from it. The register addresses are in
+``register_map.rst``.
+
+Cycle numbers count ``fab_clk`` rising edges. "Edge E\ *n*" is the *n*-th
+``fab_clk`` edge after the cycle in which a tap is present at the port.
+
+Ports of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - ``fab_clk``
+     - in
+     - 1
+     - west
+     -
+     - fabric clock, 850 MHz (1.176 ns)
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     -
+     - chip ring clock, 200 MHz, asynchronous to ``fab_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - reset of the ``fab_clk`` domain, active low, at least 2 ``fab_clk`` cycles
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - reset of the ``ring_clk`` domain, active low, at least 2 ``ring_clk`` cycles
+   * - ``core_tap[511:0]``
+     - in
+     - 512
+     - north
+     - fab_clk
+     - taps from the core complex, bits 64t+63..64t over tile t, 530 ps input delay
+   * - ``uncore_tap[511:0]``
+     - in
+     - 512
+     - south
+     - fab_clk
+     - taps from the uncore, bits 64t+63..64t under tile t, 470 ps input delay
+   * - ``flush_req``
+     - out
+     - 1
+     - west
+     - fab_clk
+     - one-cycle flush request per cycle with an enabled condition, 640 ps output delay
+   * - ``cap_data[63:0]``
+     - out
+     - 64
+     - west
+     - fab_clk
+     - capture read-out beat, 470 ps output delay
+   * - ``cap_valid``
+     - out
+     - 1
+     - west
+     - fab_clk
+     - beat offered
+   * - ``cap_last``
+     - out
+     - 1
+     - west
+     - fab_clk
+     - final beat of a read-out
+   * - ``cap_ready``
+     - in
+     - 1
+     - west
+     - fab_clk
+     - receiver takes the beat, 470 ps input delay
+   * - ``ring_rx_data[7:0]``
+     - in
+     - 8
+     - west
+     - ring_clk
+     - chip ring byte in, 2.25 ns input delay
+   * - ``ring_rx_frame``
+     - in
+     - 1
+     - west
+     - ring_clk
+     - byte belongs to a frame
+   * - ``ring_tx_data[7:0]``
+     - out
+     - 8
+     - west
+     - ring_clk
+     - chip ring byte out, 2.25 ns output delay
+   * - ``ring_tx_frame``
+     - out
+     - 1
+     - west
+     - ring_clk
+     - byte belongs to a frame
+   * - ``trig_pwr_req``
+     - out
+     - 1
+     - west
+     - fab_clk
+     - request to the platform regulator to switch VDD_TRIG on
+   * - ``trig_pwr_good``
+     - in
+     - 1
+     - west
+     - async
+     - VDD_TRIG is up, from the regulator
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     -
+     - scan test mode
+   * - ``scan_in[8:0]``
+     - in
+     - 9
+     - west
+     -
+     - scan chain inputs, chain 8 on ``ring_clk``
+   * - ``scan_out[8:0]``
+     - out
+     - 9
+     - west
+     -
+     - scan chain outputs, 0 while ``scan_mode`` is 0
+
+Every output of the top comes from a register, except ``scan_out`` (gated by
+``scan_mode``). Every input goes into a register, except clocks, resets and
+scan control.
+
+Ports of the tile
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``fab_clk``
+     - in
+     - 1
+     - west
+     - tile clock, gated in the top by the power-state sequencer
+   * - ``tile_rst_n``
+     - in
+     - 1
+     - west
+     - synchronous reset from the power-state sequencer, active low
+   * - ``core_tap[63:0]``
+     - in
+     - 64
+     - north
+     - taps from the core complex
+   * - ``uncore_tap[63:0]``
+     - in
+     - 64
+     - south
+     - taps from the uncore
+   * - ``hub_west_in[31:0]``
+     - in
+     - 32
+     - west
+     - eastbound link as it arrives at the tile's west edge
+   * - ``hub_east_in[31:0]``
+     - in
+     - 32
+     - east
+     - westbound link as it arrives at the tile's east edge
+   * - ``hub_west_out[31:0]``
+     - out
+     - 32
+     - west
+     - hub lanes into the westbound link
+   * - ``hub_west_en[31:0]``
+     - out
+     - 32
+     - west
+     - drive enables of the westbound lanes
+   * - ``hub_east_out[31:0]``
+     - out
+     - 32
+     - east
+     - hub lanes into the eastbound link
+   * - ``hub_east_en[31:0]``
+     - out
+     - 32
+     - east
+     - drive enables of the eastbound lanes
+   * - ``ring_in_valid``, ``ring_in_frame``, ``ring_in_data[7:0]``
+     - in
+     - 10
+     - west
+     - internal ring word in
+   * - ``ring_out_valid``, ``ring_out_frame``, ``ring_out_data[7:0]``
+     - out
+     - 10
+     - east
+     - internal ring word out
+   * - ``cond[7:0]``
+     - out
+     - 8
+     - west
+     - condition register (E4 for a local tap with delay 0)
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 2
+     - west
+     - scan control
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - east
+     - scan chain outputs, 0 while ``scan_mode`` is 0
+
+Every tile output comes from a register and every tile input goes into a
+register (through at most a 2:1 select), apart from clock, reset and scan
+control. The tile therefore has no combinational arc.
+
+Tile data path
+--------------
+
+Sources
+~~~~~~~
+
+Each tile has 160 sources, numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Signal
+   * - 0 to 63
+     - ``core_tap[0]`` to ``core_tap[63]`` of the tile
+   * - 64 to 127
+     - ``uncore_tap[0]`` to ``uncore_tap[63]`` of the tile
+   * - 128 to 159
+     - hub input lane 0 to 31
+
+Taps are registered at E1 in the tap registers. Hub input lane *l* is
+registered in the hub input register from ``hub_east_in[l]`` when the lane's
+``SRC_EAST`` bit is 1 and from ``hub_west_in[l]`` otherwise.
+
+Delay compensation
+~~~~~~~~~~~~~~~~~~
+
+Every source register feeds a 7-stage shift register. The snapshot register
+of source *i* loads stage ``DELAY[i]`` of that line, where stage 0 is the
+source register itself. A tap with delay *k* therefore reaches the snapshot
+register at E(2+k).
+
+Selection crossbar
+~~~~~~~~~~~~~~~~~~
+
+Match input *m* (0 to 47) is the snapshot bit of source ``XSEL[m]``. A select
+value of 160 or more gives 0. The selection register loads the 48 match
+inputs every cycle.
+
+Logic array
+~~~~~~~~~~~
+
+The tile has ``PTERMS`` product terms. Term *j* is true when, for every match
+input *m* with ``CARE[j][m]`` set, selection bit *m* equals ``VALUE[j][m]``. A
+term with no care bit set is true. OR-plane output *k* (0 to 7) is the OR of
+the terms *j* with ``ORPLANE[k][j]`` set, and is 0 when no bit is set.
+
+Sequencers
+~~~~~~~~~~
+
+Sequencer *s* (0 to 3) takes OR-plane outputs *a* = output 2s and
+*b* = output 2s+1 of the current cycle, and its own window counter ``W`` and
+retry counter ``R``. It gives two condition bits, ``cond[2s]`` (primary, *p*)
+and ``cond[2s+1]`` (secondary), which the condition register loads every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ORDER``
+     - ``RETRY``
+     - ``cond[2s]``
+     - ``cond[2s+1]``
+   * - 0
+     - 0
+     - *a*
+     - *b*
+   * - 1
+     - 0
+     - *b* and W ≠ 0
+     - *b*
+   * - 0
+     - 1
+     - *a*
+     - *a* and R ≠ 0
+   * - 1
+     - 1
+     - *b* and W ≠ 0
+     - *p* and R ≠ 0
+
+The counters are updated every cycle, in every mode:
+
+- W loads ``WINDOW`` in a cycle in which *a* is 1, and otherwise counts down to 0.
+- R loads ``RETRY_LEN`` in a cycle in which *p* is 1, and otherwise counts down to 0.
+
+So with ``ORDER`` set, *b* matches in the 1st to ``WINDOW``-th cycle after the
+last cycle of *a* (a *b* in the same cycle as *a* uses the count from before).
+With ``RETRY`` set, a primary match flags the secondary bit when it comes
+within ``RETRY_LEN`` cycles of the previous primary match. Both counts are 8
+bits, up to 255. The whole path from the selection register through masks,
+terms, OR plane and sequencer to the condition register takes one cycle.
+
+Hub port
+~~~~~~~~
+
+Hub lane *l* of a tile drives ``hub_east_out[l]`` and ``hub_west_out[l]``,
+both registered at E2 from tap register ``HSEL[l]`` (0 to 127, numbered as
+sources 0 to 127). ``hub_east_en[l]`` and ``hub_west_en[l]`` are the lane's
+``EAST_EN`` and ``WEST_EN`` configuration bits.
+
+Hub links (top)
+~~~~~~~~~~~~~~~
+
+The eastbound link starts at 0 at the west end. After tile *t* a lane carries
+``hub_east_out[l]`` of tile *t* where ``hub_east_en[l]`` of tile *t* is 1,
+and the lane's value from before tile *t* otherwise. The westbound link starts
+at 0 at the east end and works the same way from tile 7 down to tile 0 with
+the ``hub_west_`` ports. Link registers stand in the channels between tiles 2
+and 3 and between tiles 5 and 6, in both directions. Tile *t* receives the
+eastbound value from before it on ``hub_west_in`` and the westbound value
+from before it on ``hub_east_in``.
+
+The number of link stages *s* between source tile *a* and destination tile *b*
+is the number of those two channels that lie between them:
+
+.. list-table:: Link stages *s* (row: source, column: destination)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * -
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - --
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 1
+     - 0
+     - --
+     - 0
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 2
+     - 0
+     - 0
+     - --
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 3
+     - 1
+     - 1
+     - 1
+     - --
+     - 0
+     - 0
+     - 1
+     - 1
+   * - 4
+     - 1
+     - 1
+     - 1
+     - 0
+     - --
+     - 0
+     - 1
+     - 1
+   * - 5
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - --
+     - 1
+     - 1
+   * - 6
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - --
+     - 0
+   * - 7
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+     - --
+
+Where two tiles enable the same lane in the same direction, the tile nearer
+the destination wins, because each tile replaces the lane's value as the link
+passes it. The westbound value after tile 0 is also taken by the capture
+controller as the link bits of each entry.
+
+Latency
+~~~~~~~
+
+A tap present at the port in cycle 0 is registered at E1. For a condition
+that uses that tap through delay *k*, the flush request is at E(7+k). For a
+hub source carried over *s* link stages with delay 0 at the destination, the
+flush request is at E(9+s). So a local condition with delay 0 flushes at E7
+and a far-end one (*s* = 2) at E11. To align a local tap with a hub signal
+tapped in the same cycle, the local delay is set to 2+s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Local tap, delay 0
+     - Hub source over *s* stages
+   * - E1
+     - tap register
+     - tap register of the source tile
+   * - E2
+     - snapshot register
+     - hub output register of the source tile
+   * - E3 to E(2+s)
+     - selection register at E3
+     - link registers
+   * - E(3+s)
+     - condition register at E4
+     - hub input register of the destination tile
+   * - E(4+s)
+     - condition transport stage 1 at E5
+     - snapshot register
+   * - E(5+s)
+     - condition transport stage 2 at E6
+     - selection register
+   * - E(6+s)
+     - recovery register and ``flush_req`` at E7
+     - condition register
+   * - E(7+s), E(8+s)
+     -
+     - condition transport stages 1 and 2
+   * - E(9+s)
+     -
+     - recovery register and ``flush_req``
+
+Recovery and flush
+------------------
+
+The condition transport carries every tile's ``cond[7:0]`` through two
+register stages, so all 64 bits (bit 8t+c for tile t, condition c) reach the
+west end at E6. In the next cycle:
+
+- ``flush_req`` is 1 for exactly the cycles in which some condition bit at E6
+  is 1 and enabled by ``REC_ENABLE``. It is a level per cycle, not a sticky
+  flag, so a condition that is true for three cycles gives three cycles of
+  ``flush_req``, and a second match later gives a new request whatever the
+  sticky bits hold.
+- Sticky bit (t, c) of ``REC_STICKY`` is set for each such enabled bit. A
+  ring write of 1 to a sticky bit clears it, and a set in the same cycle as
+  the clear wins.
+
+Capture
+-------
+
+The capture controller keeps a 256-entry circular history. An entry is 128
+bits: SRAM A holds the 64 condition bits at E6 and SRAM B holds the 32
+westbound link bits at the west end in the same cycle (bits 63:32) and the
+32-bit timestamp of that cycle (bits 31:0). The timestamp counts ``fab_clk``
+cycles from the end of ``fab_rst_n``.
+
+- ``CAP_CTRL.ARM`` clears the write pointer, ``WRAPPED``, ``TRIGGERED`` and
+  ``DONE``, and starts capture: one entry is written every cycle at the write
+  pointer, which then advances, wrapping from 255 to 0 and setting
+  ``WRAPPED``.
+- Capture triggers in the first cycle in which a condition bit at E6 is set
+  in ``CAP_TRIG``. The trigger entry is written, then ``CAP_POST`` more
+  entries, and capture stops with ``DONE`` set.
+- ``CAP_CTRL.READ`` starts a read-out of the written entries, oldest first:
+  from the write pointer to 255 and then 0 to the write pointer less one when
+  ``WRAPPED`` is set, else from 0 to the write pointer less one. A read-out
+  with no written entry ends at once with no beat.
+
+Read-out port
+~~~~~~~~~~~~~
+
+Each entry leaves as two beats on ``cap_data``: SRAM A's word first, then SRAM
+B's. ``cap_last`` is 1 on the second beat of the final entry. A beat is
+transferred in a cycle in which ``cap_valid`` and ``cap_ready`` are both 1.
+While ``cap_valid`` is 1 and ``cap_ready`` is 0, ``cap_data`` and ``cap_last``
+hold. ``cap_valid`` never falls before its beat is transferred. Both beats of
+an entry come from a hold register that is loaded from both SRAMs in one read,
+so neither an unwritten entry nor the SRAMs' idle output reaches ``cap_data``.
+
+``CAP_CTRL.ABORT`` ends a read-out early and always leaves the stream closed
+by ``cap_last``:
+
+- If the second beat of the current entry has not yet been offered, it is
+  offered with ``cap_last`` set.
+- If the second beat is already offered without ``cap_last``, it stays until
+  it is taken, and then the next written entry, which was read into a second
+  hold register at the abort, is sent with ``cap_last``.
+
+The SRAMs are free two cycles after the abort, whatever ``cap_ready`` does.
+``CAP_STATUS.ABORTED`` is set, and the receiver must discard an aborted
+read-out. ``CAP_CTRL.ABORT`` with capture running stops it, with ``DONE``
+set.
+
+SRAM users
+~~~~~~~~~~
+
+Capture, read-out and BIST share the two single-port SRAMs. One arbiter
+starts each of them only when the other two are idle. A request that arrives
+while another user is active is held, shown as ``CAP_STATUS.PENDING``, and
+started when all are idle, in the order read-out, BIST, capture. An abort
+cancels every held request.
+
+.. list-table:: Requests that meet on the SRAMs
+   :header-rows: 1
+
+   * - Active
+     - Request
+     - Outcome
+   * - capture
+     - ``READ``
+     - held until capture is done (trigger and post count, or abort)
+   * - capture
+     - ``BIST_CTRL.START``
+     - held until capture is done
+   * - read-out
+     - ``ARM``
+     - held, starts after ``cap_last`` is taken, and then overwrites the history
+   * - read-out
+     - ``BIST_CTRL.START``
+     - held until the read-out ends
+   * - read-out
+     - ``ABORT``
+     - read-out closed as above, SRAMs free within two cycles
+   * - BIST
+     - ``ARM`` or ``READ``
+     - held until BIST ends. BIST leaves the history empty (write pointer 0, ``WRAPPED`` clear)
+   * - BIST
+     - ``ABORT``
+     - cancels held requests, BIST runs to its end
+   * - idle
+     - two requests in one write
+     - started in the order read-out, BIST, capture
+
+Memory BIST
+~~~~~~~~~~~
+
+``BIST_CTRL.START`` runs March C- over both SRAMs at once: ⇑(w0), ⇑(r0, w1),
+⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇑(r0), with all-zero and all-one words.
+``BIST_STATUS`` gives ``BUSY``, ``DONE`` and a fail bit for each SRAM.
+
+Chip ring
+---------
+
+The chip ring is a byte-wide register ring on ``ring_clk`` without
+backpressure. The fabric is one node on it. A frame is five consecutive
+bytes with ``ring_rx_frame`` set. Frames may follow each other without a gap.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - ``HOP``: hop count
+   * - 1
+     - ``CTL``: bit 7 ``WRITE``, bit 6 ``ACCEPTED``, bits 5:4 zero, bits 3:0 ``UNIT``
+   * - 2
+     - ``ADDR_HI``: register address bits 15:8
+   * - 3
+     - ``ADDR_LO``: register address bits 7:0
+   * - 4
+     - ``DATA``: write data, or the read data in the response
+
+``UNIT`` 0 is the top's registers and ``UNIT`` 1 to 8 are tiles 0 to 7.
+
+Every frame passes the node in exactly D = 24 ``ring_clk`` cycles, from
+``ring_rx_`` to ``ring_tx_``, and leaves with ``HOP`` less one (modulo 256).
+A frame that arrives with ``HOP`` equal to 0 is for the fabric. It leaves in
+its own slots, with:
+
+- ``ACCEPTED`` set and, for a read, ``DATA`` replaced by the register value,
+  when the fabric executed it;
+- ``ACCEPTED`` clear and ``DATA`` unchanged otherwise: the ``fab_clk`` side
+  in reset, the tiles in a power transition, ``UNIT`` 9 to 15, or a tile that
+  is off.
+
+Bytes outside frames pass unchanged. A frame whose ``ring_rx_frame`` falls
+before its fifth byte passes with its hop count updated and is never
+executed. ``ring_tx_`` has one source, the ``ring_clk`` side, so no reset or
+power change can shift a frame of another node.
+
+D covers the worst internal round trip: about 6 cycles to collect the frame,
+3 ``fab_clk``-side synchronizer cycles, 30 ``fab_clk`` cycles of internal ring
+at 1.176 ns, and 3 cycles back into ``ring_clk``, with the rest as margin.
+It holds for a ``fab_clk`` period of 2 ns or less.
+
+Internal ring
+~~~~~~~~~~~~~
+
+Inside, the ``fab_clk`` side of the ring node sends each frame for the
+fabric as four 10-bit words (valid, frame, data): ``CTL``, ``ADDR_HI``,
+``ADDR_LO``, ``DATA``, in four consecutive cycles, with frame set on the
+``CTL`` word only. It starts a frame only when all four bytes have crossed
+into ``fab_clk``, so the internal ring never holds part of a frame. A frame
+for the top (``UNIT`` 0) is executed by the ring node as the frame is sent.
+
+The words pass tile positions 0 to 7 and two return stages back to the ring
+node. A powered position takes 3 cycles (the tile's ring stop and the
+channel register) and a bypassed one 1 cycle. At each position, the ``CTL``
+word with ``UNIT`` equal to 1 is executed by that tile, and gets ``UNIT`` 0
+and ``ACCEPTED`` set. Every position, powered or bypassed, decrements a
+non-zero ``UNIT``. So a frame for a tile that is off leaves its position with
+``UNIT`` 0 and ``ACCEPTED`` clear, and no later position executes it. A write
+takes effect in the cycle after its ``DATA`` word reaches the tile. A read
+returns the register's value in the ``DATA`` word. Writes to read-only or
+unused addresses are accepted and change nothing, and reads of unused
+addresses return 0.
+
+Power states
+------------
+
+The power-state sequencer drives ``trig_pwr_req``, the tile clock gate, the
+tile reset, the clamps and the ring bypass in a fixed order. ``PWR_CTRL.ON``
+requests the tiles.
+
+Power-up, on ``ON`` set:
+
+#. Wait until ``trig_pwr_good`` is seen low, so that a good from before is
+   never taken for the new request.
+#. Raise ``trig_pwr_req`` and wait for ``trig_pwr_good`` high (through a
+   two-stage synchronizer).
+#. Start the tile clock with tile reset asserted, for 16 cycles. The
+   configuration clock gates are enabled while reset is asserted, so every
+   tile register is reset.
+#. Release the tile reset and wait 4 cycles.
+#. Quiesce the ring: the ring node sends no new frame, answers frames that
+   arrive as not accepted, and waits 32 cycles after the last one sent, which
+   is more than the longest internal ring transit (29 cycles).
+#. Switch the ring bypass to the tiles, end the quiesce, and open the clamps.
+   ``PWR_STATUS.ON`` is then set.
+
+Power-down, on ``ON`` cleared: quiesce the ring, close the clamps and switch
+the bypass in, assert tile reset for 4 cycles, stop the tile clock and drop
+``trig_pwr_req``.
+
+If ``trig_pwr_good`` falls while the tiles are up or coming up and ``ON`` is
+still set, the clamps close in the next cycle, ``PWR_STATUS.FAULT`` is set,
+and the power-down steps follow. ``ON`` is cleared, so software must request
+the tiles again, which repeats the full power-up with tile reset.
+
+While the clamps are closed every tile output reads 0 at the top: no
+condition, no hub drive, no ring word and no scan data.
+
+While ``scan_mode`` is 1 the clamps are open and ``trig_pwr_req`` is 1,
+because the isolation and power-request registers are in the scan chains.
+Scan therefore needs VDD_TRIG on.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass a two-stage synchronizer in
+their own domain. Every register has a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``fab_rst_n`` alone
+     - all ``fab_clk`` logic resets: tiles powered down at once (clamps closed, bypass in, tile reset, ``trig_pwr_req`` 0), recovery, capture and BIST idle, ``cap_valid`` 0, ``flush_req`` 0, configuration lost. The ``ring_clk`` side keeps passing frames with D cycles of delay and answers the fabric's frames as not accepted.
+   * - ``ring_rst_n`` alone
+     - the ring node's ``ring_clk`` side resets. Frames inside its delay line are lost (a frame that had started to leave is cut short), ``ring_tx_frame`` is 0, and arriving bytes are dropped. After the reset the node passes nothing until ``ring_rx_frame`` has been low for a cycle. ``fab_clk`` logic, tile configuration and capture keep running. Frames inside the internal ring complete, and their answers are dropped.
+   * - either reset, FIFOs
+     - each reset is held in its own domain until the other domain has seen it, so both sides of both FIFOs clear together however short the reset is. The node serves frames again only when both sides are out of reset.
+   * - first access after a reset
+     - a frame whose first byte arrives in the first ``ring_clk`` cycle after ``ring_rst_n`` ends is passed on when it follows an idle byte, else dropped. A frame for the fabric within about 10 ``ring_clk`` cycles of the end of ``fab_rst_n`` may be answered as not accepted. The first frame after both sides serve is executed.
+
+A frame for the fabric that is not executed is never half executed: a tile
+or the top executes a write only once all four words have arrived.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - condition sets a sticky bit in the cycle a ring write clears it
+     - the bit stays set
+   * - ring write to a tile register while its terms match
+     - the new value takes effect from the next cycle, so software clears ``REC_ENABLE`` while it loads a signature
+   * - frame for a tile that is off
+     - passes the bypass, leaves with ``ACCEPTED`` clear
+   * - power-down requested while frames are in flight
+     - frames already sent complete before the bypass moves, frames that arrive in the quiesce window are answered not accepted
+   * - ``PWR_CTRL`` written during a power transition
+     - the new request is acted on when the transition ends
+   * - ``trig_pwr_good`` high before a power-up
+     - the sequencer waits for it to go low before raising ``trig_pwr_req``
+   * - capture, read-out and BIST
+     - see "SRAM users"
