@@ -1,0 +1,2 @@
+include = "signoff/dtf_tile.limits.toml"
+design = "designs/dtf_tile.json"
