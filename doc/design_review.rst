@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it. Each fault below was shown
+by a failing case. The table keeps the case, its severity, the fix now in the
+specification (``interface.rst``) and the test or run that covers it. Bench
+runs are named by their plusargs (``test=NAME``) and live in ``tb/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Clamps between tiles on the scan path are enabled by the isolation
+       register, which is itself in a chain, so shifting 0011 clamps half the
+       cycles. The power-request register is in a chain too and drops the
+       regulator request mid-pattern.
+     - serious
+     - While ``scan_mode`` is 1 the clamps are open and ``trig_pwr_req`` is
+       held at 1. Scan needs VDD_TRIG on.
+     - scan shift simulation of the final netlists (``scripts/scan_shift``),
+       with both values shifted through the isolation and request registers
+   * - R2
+     - Switching a ring bypass select while words are inside a tile position
+       drops or repeats the words of a frame.
+     - serious
+     - The ring node quiesces (no new frame, arrivals answered not accepted)
+       and waits 32 cycles before any bypass change.
+     - bench run ``test=power``: power-down and power-up under back-to-back
+       frames to the top and to other tiles, every answer checked
+   * - R3
+     - One reset alone clears one pointer of an async FIFO, so stale words
+       replay or a Gray pointer jumps several bits.
+     - serious
+     - Either reset clears both sides of both FIFOs through a handshake, and
+       the node serves frames only when both sides are out of reset.
+     - bench run ``test=resets``: each reset alone in mid-traffic and a frame
+       in the first cycle after each
+   * - R4
+     - In ``fab_clk`` reset the plan passed frames round the node without the
+       hop update, and the bypassed and served paths collided on
+       ``ring_tx_``.
+     - serious
+     - The ``ring_clk`` side alone drives ``ring_tx_``. Every frame takes
+       exactly D = 24 cycles and has its hop count updated.
+     - bench run ``test=resets``: frames for the next node during
+       ``fab_rst_n`` and back-to-back frames across both reset edges
+   * - R5
+     - Capture, read-out and BIST each use the SRAMs without one arbiter, so
+       BIST overwrites a stalled read-out and X reaches ``cap_data``.
+     - serious
+     - One arbiter starts a user only when the others are idle, holds later
+       requests and lets a ring write abort a stalled read-out.
+     - bench run ``test=sram_users``: every pair of requests and the abort
+   * - R6
+     - The kit's model of ``fakeram_256x64`` ORs each write into the old
+       word, so capture reads back wrong words and March C- fails.
+     - serious
+     - A project model with a plain write (``sim/fakeram_256x64.v``) is the
+       macro's model in simulation and sign-off.
+     - bench run ``test=capture`` (history wraps and is rewritten), and
+       memory BIST on the final netlist
+   * - R7
+     - West-end port registers on a tree balanced to the tiles seemed to
+       leave ``flush_req`` 200 ps short.
+     - serious as reported
+     - Port budgets count from the mean clock arrival, and port registers lie
+       within 59 ps of it, so the insertion delay cancels. The integration
+       notes publish the insertion delay.
+     - routed timing of ``flush_req`` and ``cap_`` and the port-skew figure
+       at every corner (sign-off ``timing`` at the top)
+   * - R8
+     - With two bump rows, a tile under a single VDD_TRIG column drops up to
+       3.3%, over the top's 2.0% share.
+     - serious as reported
+     - The bump map is in the specification with sites per tile and rail,
+       VDD_TRIG and VSS in a checkerboard over the tiles, a strap under every
+       bump, and the drop is estimated at placement.
+     - IR estimate at placement per rail and tile
+       (``scripts/ir_estimate``), then sign-off ``ir`` at both levels
+   * - R9
+     - Square tiles with 10 um channels give an 8.5:1 outline.
+     - minor
+     - The west region is sized for the top's logic and the VDD bumps of the
+       SRAMs and west-end logic, aiming at 9:1 to 10:1.
+     - floorplan check in CI (aspect ratio and channel widths)
+   * - R10
+     - Configuration registers behind clock gates get no edge during a
+       synchronous reset, so they are X after power-up.
+     - minor
+     - Configuration registers reset to disarmed, and their clock gates are
+       enabled while reset is asserted.
+     - four-state power-down simulation of the final netlist
+       (``scripts/power_down_sim``)
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave six further cases.
+Each was settled in the specification and has a directed check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - ``flush_req`` was neither a pulse nor a level, so a second match
+       could give no new edge or hold the core in flush.
+     - serious
+     - ``flush_req`` is 1 in each cycle after an enabled condition at E6.
+       Sticky bits only record, and a set wins over a clear.
+     - bench run ``test=latency`` (second match, set against clear)
+   * - S2
+     - A ``fab_rst_n`` pulse shorter than a ``ring_clk`` period is never
+       seen by the ``ring_clk`` side, so stale FIFO words replay.
+     - serious
+     - Each reset is held in its own domain until the other domain has seen
+       it.
+     - bench run ``test=resets`` (2-cycle ``fab_rst_n`` pulse)
+   * - S3
+     - ``ring_rst_n`` in the middle of a tile write left half a frame in the
+       internal ring, and the next frame's header was written as data.
+     - serious
+     - The ``fab_clk`` side sends a frame only when all four bytes have
+       crossed, so the internal ring holds whole frames only.
+     - bench run ``test=resets`` (``ring_rst_n`` during a tile write, then
+       read-back)
+   * - S4
+     - Aborting a stalled read-out withdrew a beat or left the stream
+       without ``cap_last``.
+     - serious
+     - The offered beat holds until taken and the stream always ends with
+       ``cap_last``. ``CAP_STATUS.ABORTED`` marks it for discard.
+     - bench run ``test=sram_users`` (abort while stalled on each beat)
+   * - S5
+     - ``ring_rst_n`` cut frames of other nodes and, on release, took a
+       payload byte as a hop count.
+     - serious
+     - The specification lists the frames lost. After release the node
+       passes nothing until ``ring_rx_frame`` has been low a cycle, and a
+       frame is executed only when complete.
+     - bench run ``test=resets``
+   * - S6
+     - A ``trig_pwr_good`` still high from an earlier power-down let the
+       tiles start while VDD_TRIG was being switched off.
+     - serious
+     - ``trig_pwr_req`` rises only after ``trig_pwr_good`` was seen low. A
+       fall of good without a request isolates at once and needs a full
+       power-up.
+     - bench run ``test=power`` (stale good, good falling)
