@@ -79,6 +79,9 @@ module dtf_capture (
   assign start_read = held_read_q && users_idle && !reading_q && !ctrl_abort;
   assign start_bist = held_bist_q && users_idle && !start_read && !ctrl_abort;
   assign start_arm  = held_arm_q && users_idle && !start_read && !start_bist && !ctrl_abort;
+
+  // ARM while capture runs restarts it at once, because capture is not
+  // waiting on another user of the SRAMs.
   assign restart    = ctrl_arm && capturing_q && !ctrl_abort;
   assign bist_start = start_bist;
 
@@ -280,7 +283,7 @@ module dtf_capture (
     end
   end
 
-  // ABORTED flag, set wins over the clear of a READ in the same write
+  // ABORTED STATUS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aborted_q <= 1'b0;
