@@ -46,7 +46,7 @@
   "model": "model/dtf_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/dtf_tile/config.mk", "sdc": ["sdc/dtf_tile/func.sdc"]},
+  "flow": {"config": "flow/dtf_tile/config.mk", "sdc": ["sdc/dtf_tile/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Phoenix: Detecting and Recovering from Permanent Processor Design Bugs with Programmable Hardware, sections 3.2 and 3.4"]}
 }

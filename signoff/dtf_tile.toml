@@ -1,2 +1,76 @@
 include = "signoff/dtf_tile.limits.toml"
 design = "designs/dtf_tile.json"
+
+[files]
+synth = "build/dtf_tile/results/asap7/dtf_tile/base/1_2_yosys.v"
+odb = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.odb"
+gds = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dtf_tile/func.sdc"]
+
+[[mode]]
+name = "tiles_off"
+sdc = ["sdc/dtf_tile/tiles_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dtf_tile/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow turns every register into a scan flop after synthesis, and stitches the chains in the layout"
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["core_tap*"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["uncore_tap*"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["hub_west_in*", "hub_east_in*"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.88]
+
+[[timing.port]]
+name = ["hub_west_out*", "hub_east_out*", "hub_west_en*", "hub_east_en*", "cond*"]
+modes = ["func", "tiles_off"]
+output_ns = [0.0, 0.90]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func", "tiles_off"]
+output_ns = [0.0, 0.20]
+
+[[timing.port]]
+name = ["tile_rst_n"]
+modes = ["func", "tiles_off"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

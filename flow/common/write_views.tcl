@@ -1,0 +1,26 @@
+# One corner a session: with several loaded, write_timing_model gives every view the slow clock-to-output.
+foreach lib $env(VIEW_LIBS) { read_liberty $lib }
+read_db $env(VIEW_ODB)
+read_sdc $env(VIEW_SDC)
+source $env(PLATFORM_RC)
+
+set design [[ord::get_db_block] getName]
+set corner $env(VIEW_CORNER)
+
+# PARASITICS
+if {[info exists env(VIEW_SPEF)] && $env(VIEW_SPEF) ne ""} {
+  read_spef $env(VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# TIMING VIEW
+# The top adds its own source latency, so none is counted into the arcs here.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $env(VIEW_OUT)/${design}_$corner.lib
+
+# ABSTRACT
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $env(VIEW_OUT)/$design.lef
+}
