@@ -1,0 +1,51 @@
+# FLOORPLAN AND SCAN TARGETS
+# The tile's flops become scan flops at floorplan, so its placed database is held to that. Set
+# TILE_SCAN=stitched once the chains are in, and TOP_SCAN when the top is scan replaced.
+
+TILE_CHECK_ODB ?= build/dtf_tile/results/asap7/dtf_tile/base/3_place.odb
+TOP_CHECK_ODB ?= build/dtf_top/results/asap7/dtf_top/base/3_place.odb
+TILE_SCAN ?= replaced
+TOP_SCAN ?= none
+
+check_floorplan = FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(1) CHECK_CONFIG=$(2) CHECK_SCAN=$(3) \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl < /dev/null
+
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile:
+	$(call check_floorplan,$(TILE_CHECK_ODB),flow/dtf_tile/config.mk,$(TILE_SCAN))
+
+check-floorplan-top:
+	$(call check_floorplan,$(TOP_CHECK_ODB),flow/dtf_top/config.mk,$(TOP_SCAN))
+
+# FAULTS
+# The good database must pass, and every bad copy must fail on the target that its case names.
+
+FAULT_DIR := build/checks/faults
+
+check_faults = \
+	dir=$(FAULT_DIR)/$(2) && mkdir -p $$dir && \
+	FLOW_HOME=$(FLOW_HOME) FAULT_ODB=$(1) FAULT_CONFIG=flow/$(2)/config.mk FAULT_DIR=$$dir \
+	  openroad -exit -no_init -no_splash tests/cases/floorplan_faults.tcl < /dev/null > $$dir/faults.log \
+	  || { cat $$dir/faults.log; exit 1; } && \
+	if ! $(call check_floorplan,$(1),flow/$(2)/config.mk,$(3)) > $$dir/good.log; then \
+	  cat $$dir/good.log; echo "FAIL $(2): the good database does not pass"; exit 1; \
+	fi && \
+	echo "PASS $(2) good database" && \
+	while IFS=$$'\t' read -r name target odb config; do \
+	  if $(call check_floorplan,$$odb,$$config,$(3)) > $$dir/$$name.log; then \
+	    echo "FAIL $$name: passes"; exit 1; \
+	  fi; \
+	  caught=$$(grep -m1 "^FAIL $$target:" $$dir/$$name.log) \
+	    || { cat $$dir/$$name.log; echo "FAIL $$name: no FAIL $$target"; exit 1; }; \
+	  echo "PASS $$name caught: $$caught"; \
+	done < $$dir/cases.tsv
+
+# CI places the tile alone, so the top's faults have their own target.
+.PHONY: check-floorplan-faults check-floorplan-faults-top
+check-floorplan-faults:
+	@$(call check_faults,$(TILE_CHECK_ODB),dtf_tile,$(TILE_SCAN))
+
+check-floorplan-faults-top:
+	@$(call check_faults,$(TOP_CHECK_ODB),dtf_top,$(TOP_SCAN))
