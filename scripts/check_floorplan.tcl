@@ -510,8 +510,10 @@ if {$level eq "dtf_top"} {
     "MAX_ROUTING_LAYER $top_layer" "at most M7"
 
   # CELLS AND SCAN
+  # Chains 0 to 7 leave the top's own segment for the tiles, and chain 8 holds the ring_clk registers.
   slvt_share
   scan_flops
+  scan_chains 9
 }
 
 exit [expr {$failures > 0}]

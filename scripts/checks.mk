@@ -1,11 +1,11 @@
 # FLOORPLAN AND SCAN TARGETS
-# The tile's flops become scan flops at floorplan, so its placed database is held to that. Set
-# TILE_SCAN=stitched once the chains are in, and TOP_SCAN when the top is scan replaced.
+# Both levels take scan flops at floorplan, and the top is stitched at placement. Set
+# TILE_SCAN=stitched once the tile's chains are in.
 
 TILE_CHECK_ODB ?= build/dtf_tile/results/asap7/dtf_tile/base/3_place.odb
 TOP_CHECK_ODB ?= build/dtf_top/results/asap7/dtf_top/base/3_place.odb
 TILE_SCAN ?= replaced
-TOP_SCAN ?= none
+TOP_SCAN ?= stitched
 
 check_floorplan = FLOW_HOME=$(FLOW_HOME) CHECK_ODB=$(1) CHECK_CONFIG=$(2) CHECK_SCAN=$(3) \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl < /dev/null
