@@ -1,4 +1,4 @@
-// Capture controller: history writes, read-out on the cap_ port and the SRAM arbiter.
+// Capture history, its read-out port and the arbiter of the two SRAMs.
 module dtf_capture (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Always-on top of the fabric: tiles, clamps, ring bypass, links, recovery, capture and power control.
+// Always-on top of the defect-detection fabric.
 module dtf_top (
   input  logic         fab_clk,
   input  logic         ring_clk,
@@ -339,36 +339,35 @@ module dtf_top (
     .scan_in        (tile_scan_in[7]),
     .scan_out       (tile_scan_out[7])
   );
+
   // RING BYPASS STAGES
   // A bypassed position decrements a non-zero UNIT as a powered tile would,
   // so no later position executes a frame meant for a tile that is off.
-  logic       inj_valid;
-  logic       inj_frame;
-  logic [7:0] inj_data;
+  logic             inj_valid;
+  logic             inj_frame;
+  logic [7:0]       inj_data;
   logic [7:0]       position_valid_q;
   logic [7:0]       position_frame_q;
   logic [7:0][7:0]  position_data_q;
   logic [7:0][7:0]  bypass_data;
 
-  assign ring_in_valid[0] = inj_valid;
-  assign ring_in_frame[0] = inj_frame;
-  assign ring_in_data[0]  = inj_data;
+  assign ring_in_valid = {position_valid_q[6:0], inj_valid};
+  assign ring_in_frame = {position_frame_q[6:0], inj_frame};
+  assign ring_in_data  = {position_data_q[6:0], inj_data};
 
-  always_comb begin
-    for (int t = 1; t < 8; t++) begin
-      ring_in_valid[t] = position_valid_q[t-1];
-      ring_in_frame[t] = position_frame_q[t-1];
-      ring_in_data[t]  = position_data_q[t-1];
+  function automatic logic [7:0] bypass_unit(
+    input logic       valid,
+    input logic       frame,
+    input logic [7:0] data
+  );
+    bypass_unit = data;
+    if (valid && frame && data[3:0] != 4'd0) begin
+      bypass_unit[3:0] = data[3:0] - 4'd1;
     end
-  end
+  endfunction
 
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      bypass_data[t] = ring_in_data[t];
-      if (ring_in_valid[t] && ring_in_frame[t] && ring_in_data[t][3:0] != 4'd0) begin
-        bypass_data[t][3:0] = ring_in_data[t][3:0] - 4'd1;
-      end
-    end
+  for (genvar t = 0; t < 8; t++) begin : gen_bypass
+    assign bypass_data[t] = bypass_unit(ring_in_valid[t], ring_in_frame[t], ring_in_data[t]);
   end
 
   always_ff @(posedge fab_clk) begin

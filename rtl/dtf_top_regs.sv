@@ -1,4 +1,4 @@
-// Registers of the top (ring UNIT 0): decode, control fields and read-back.
+// Top registers (ring UNIT 0) on the ring node's register bus.
 module dtf_top_regs #(
   parameter int PTERMS = 16
 ) (
