@@ -193,6 +193,7 @@ module dtf_ring_node (
   assign frame_start = admit && (!line_frame[2] || line_position == 3'd4);
   assign push = admit && line_frame[2] && line_position == 3'd3 && line_fabric && !ring_halt && !request_full;
 
+  // Stage 2 and HOP update
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       line_data[2] <= 8'd0;
@@ -218,6 +219,7 @@ module dtf_ring_node (
     end
   end
 
+  // Stages 3 to LAST
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       for (int k = 3; k <= LAST; k++) begin
@@ -241,8 +243,8 @@ module dtf_ring_node (
   end
 
   // REQUEST FIFO
-  // One entry holds a whole frame, so the fabric side never starts a frame
-  // before all four bytes have crossed.
+  // One entry holds a whole frame, so a frame is injected only once all four
+  // bytes have crossed.
   logic [TAG_BITS-1:0]      push_tag;   // tag of the next frame sent to the fabric
   logic [REQUEST_WIDTH-1:0] request_write_data;
   logic [REQUEST_WIDTH-1:0] request_head;
@@ -276,9 +278,8 @@ module dtf_ring_node (
   );
 
   // ANSWER MATCH
-  // Answers come back in frame order. The register keeps the oldest answer
-  // whose frame is still in the delay line and drops any other, so a late or
-  // orphaned answer is never attached to a later frame.
+  // Answers return in frame order. The register drops any answer whose frame
+  // has already left, so a late answer is never attached to a later frame.
   logic [TAG_BITS-1:0]     leave_tag;  // tag of the next sent frame to leave
   logic [TAG_BITS-1:0]     answer_tag;
   logic                    answer_valid;
@@ -372,6 +373,7 @@ module dtf_ring_node (
   assign discard = !sending && !request_empty && !fab_halt && quiesce;
   assign request_pop = start || discard;
 
+  // CTL word, then the other three
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       sending <= 1'b0;
@@ -470,6 +472,7 @@ module dtf_ring_node (
   assign return_control = ret_valid_q && ret_frame_q;
   assign answer_push = ret_valid_q && !ret_frame_q && return_word == 2'd3 && return_keep && !fab_halt && !answer_full;
 
+  // Frame assembly
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ret_valid_q <= 1'b0;
