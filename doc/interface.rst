@@ -666,6 +666,12 @@ fabric as four 10-bit words (valid, frame, data): ``CTL``, ``ADDR_HI``,
 ``CTL`` word only. It starts a frame only when all four bytes have crossed
 into ``fab_clk``, so the internal ring never holds part of a frame. A frame
 for the top (``UNIT`` 0) is executed by the ring node as the frame is sent.
+Inside, ``CTL`` bits 5:4 carry the low two bits of the frame's sequence
+number, which every position passes unchanged. At most two frames are in the
+internal ring at once (a frame arrives at most every 21 ``fab_clk`` cycles and
+its transit is at most 29), so the ring node can match each returning frame to
+its own answer even when a frame is lost inside a tile because the clamps
+closed on a power fault.
 
 The words pass tile positions 0 to 7 and two return stages back to the ring
 node. A powered position takes 3 cycles (the tile's ring stop and the

@@ -397,7 +397,7 @@ module dtf_ring_node (
       send_value <= request_head[7:0];
       inj_valid <= 1'b1;
       inj_frame <= 1'b1;
-      inj_data <= (head_control & ACCEPTED_CLEAR) | {1'b0, head_top, 6'd0};
+      inj_data <= {head_control[7], head_top, head_tag[1:0], head_control[3:0]};
       reg_write <= 1'b0;
     end else if (sending) begin
       sending <= send_word != 2'd3;
@@ -429,11 +429,9 @@ module dtf_ring_node (
   logic [3:0]          tag_keep;        // cleared by a FIFO clear, so those answers are dropped
   logic [2:0]          tag_write_index;
   logic [2:0]          tag_read_index;
-  logic                tag_empty;
   logic                return_control;
 
   assign tag_full = (tag_write_index ^ tag_read_index) == 3'b100;
-  assign tag_empty = tag_write_index == tag_read_index;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -449,8 +447,8 @@ module dtf_ring_node (
         tag_keep[tag_write_index[1:0]] <= 1'b1;
         tag_write_index <= tag_write_index + 3'd1;
       end
-      if (return_control && !tag_empty) begin
-        tag_read_index <= tag_read_index + 3'd1;
+      if (return_control && return_found) begin
+        tag_read_index <= return_index + 3'd1;
       end
       if (fab_clear) begin
         tag_keep <= 4'd0;
@@ -472,6 +470,27 @@ module dtf_ring_node (
   assign return_control = ret_valid_q && ret_frame_q;
   assign answer_push = ret_valid_q && !ret_frame_q && return_word == 2'd3 && return_keep && !fab_halt && !answer_full;
 
+  // Returning frame lookup
+  // CTL bits 5:4 carry the low tag bits round the internal ring. A frame
+  // lost inside a tile when the clamps close on a power fault is skipped
+  // here, so later answers keep their own tags.
+  logic [2:0] tag_count;
+  logic       return_found;
+  logic [2:0] return_index;
+
+  assign tag_count = tag_write_index - tag_read_index;
+
+  always_comb begin
+    return_found = 1'b0;
+    return_index = tag_read_index;
+    for (int k = 3; k >= 0; k--) begin
+      if (3'(k) < tag_count && tag_queue[2'(tag_read_index + 3'(k))][1:0] == ret_data_q[5:4]) begin
+        return_found = 1'b1;
+        return_index = tag_read_index + 3'(k);
+      end
+    end
+  end
+
   // Frame assembly
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -488,8 +507,8 @@ module dtf_ring_node (
       ret_data_q <= ret_data;
       if (return_control) begin
         return_word <= 2'd1;
-        return_keep <= !tag_empty && tag_keep[tag_read_index[1:0]];
-        return_tag <= tag_queue[tag_read_index[1:0]];
+        return_keep <= return_found && tag_keep[return_index[1:0]];
+        return_tag <= tag_queue[return_index[1:0]];
         return_accepted <= ret_data_q[6];
       end else if (ret_valid_q && return_word != 2'd0) begin
         return_word <= return_word + 2'd1;
