@@ -9,17 +9,33 @@ module dtf_crossbar #(
   output logic [INPUTS-1:0]      selection
 );
 
-  // Select values past the last source land on the zero padding, so the
-  // out-of-range rule costs no compare and the tree stays a plain 256:1 index.
-  logic [255:0] padded;
+  // Each select is split into two one-hot fields: the low nibble picks a
+  // source within every group of 16 and the high nibble picks the group.
+  // This maps to two shallow AND-OR levels instead of an eight-deep mux
+  // tree. A select of 160 or more shifts the group bit out, so it gives 0.
+  localparam int GROUPS = SOURCES / 16;
 
-  assign padded = {{(256 - SOURCES){1'b0}}, snapshot};
+  logic [INPUTS-1:0] pick;
+
+  // SOURCE SELECT
+  for (genvar m = 0; m < INPUTS; m++) begin : g_input
+    logic [15:0]       low_hot;
+    logic [GROUPS-1:0] high_hot;
+    logic [GROUPS-1:0] group_pick;
+
+    assign low_hot  = 16'd1 << source_select[m][3:0];
+    assign high_hot = GROUPS'(1) << source_select[m][7:4];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_pick[g] = |(snapshot[16 * g +: 16] & low_hot);
+    end
+
+    assign pick[m] = |(group_pick & high_hot);
+  end
 
   // SELECTION REGISTER
   always_ff @(posedge clk) begin
-    for (int m = 0; m < INPUTS; m++) begin
-      selection[m] <= padded[source_select[m]];
-    end
+    selection <= pick;
   end
 
 endmodule

@@ -18,14 +18,32 @@ module dtf_hub_port #(
   output logic [LANES-1:0]      hub_in
 );
 
-  // LANE DRIVERS
-  // Each edge gets its own copy of the lane register, so neither output
-  // register has to reach across the tile.
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      east_out[l] <= tap[lane_select[l]];
-      west_out[l] <= tap[lane_select[l]];
+  // LANE SELECT
+  // The same two-level one-hot select as the crossbar: the low nibble picks a
+  // tap within each group of 16 and the high bits pick the group.
+  localparam int GROUPS = TAPS / 16;
+
+  logic [LANES-1:0] pick;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [15:0]       low_hot;
+    logic [GROUPS-1:0] high_hot;
+    logic [GROUPS-1:0] group_pick;
+
+    assign low_hot  = 16'd1 << lane_select[l][3:0];
+    assign high_hot = GROUPS'(1) << lane_select[l][6:4];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_pick[g] = |(tap[16 * g +: 16] & low_hot);
     end
+
+    assign pick[l] = |(group_pick & high_hot);
+  end
+
+  // LANE DRIVERS
+  always_ff @(posedge clk) begin
+    east_out <= pick;
+    west_out <= pick;
   end
 
   assign east_drive = east_enable;

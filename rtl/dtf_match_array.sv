@@ -14,17 +14,13 @@ module dtf_match_array #(
   logic [PTERMS-1:0] term;
 
   // PRODUCT TERMS
-  always_comb begin
-    for (int j = 0; j < PTERMS; j++) begin
-      term[j] = ~|(care[j] & (selection ^ value[j]));
-    end
+  for (genvar j = 0; j < PTERMS; j++) begin : g_term
+    assign term[j] = ~|(care[j] & (selection ^ value[j]));
   end
 
   // OR PLANE
-  always_comb begin
-    for (int k = 0; k < ROWS; k++) begin
-      match[k] = |(or_plane[k] & term);
-    end
+  for (genvar k = 0; k < ROWS; k++) begin : g_row
+    assign match[k] = |(or_plane[k] & term);
   end
 
 endmodule

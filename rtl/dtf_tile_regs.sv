@@ -82,7 +82,9 @@ module dtf_tile_regs #(
   logic [15:0]               slot_load;
   logic [7:0]                load_data;
   logic [BANKS-1:0][15:0][7:0] store;   // every address as read back
-  logic [BANKS-1:0][7:0]     bank_word;
+  logic [7:0][BANKS-1:0]     bank_word;   // bit, then bank
+  logic [15:0]               slot_hot;
+  logic [BANKS-1:0]          bank_hot;
 
   // WRITE DECODE
   // Reset loads zero through the write port of every register, with every
@@ -90,7 +92,9 @@ module dtf_tile_regs #(
   assign reset        = ~rst_n;
   assign in_range     = address[15:10] == 6'd0;
   assign write_enable = write & in_range;
-  assign slot_load    = (16'(write_enable) << address[3:0]) | {16{reset}};
+  assign slot_hot     = 16'd1 << address[3:0];
+  assign bank_hot     = BANKS'(in_range) << address[9:4];
+  assign slot_load    = (slot_hot & {16{write_enable}}) | {16{reset}};
   assign load_data    = write_data & {8{rst_n}};
 
   // REGISTER BANKS
@@ -99,7 +103,7 @@ module dtf_tile_regs #(
       logic bank_enable;
       logic gated_clk;
 
-      assign bank_enable = (write_enable & (address[9:4] == 6'(bank))) | reset;
+      assign bank_enable = (write_enable & bank_hot[bank]) | reset;
 
       dtf_clock_gate u_clock_gate (
         .clk         (clk),
@@ -135,57 +139,62 @@ module dtf_tile_regs #(
   end
 
   // READ-BACK
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_word[bank] = store[bank][address[3:0]];
-    end
-  end
+  // The slot and bank decodes are shared by every bank, so the read mux is
+  // an AND-OR plane over the stored bits rather than a mux tree per bank.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_read_bank
+    for (genvar n = 0; n < 8; n++) begin : g_bit
+      logic [15:0] column;
 
-  assign read_data = bank_word[address[9:4]] & {8{in_range}};
-
-  // FIELDS
-  always_comb begin
-    for (int i = 0; i < 160; i++) begin
-      delay[i] = store[i / 16][i % 16][2:0];
-    end
-    for (int m = 0; m < 48; m++) begin
-      source_select[m] = store[(160 + m) / 16][(160 + m) % 16];
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < PTERMS; j++) begin
-      for (int b = 0; b < 6; b++) begin
-        care[j][8 * b +: 8]  = store[TERM_BANK + j][b];
-        value[j][8 * b +: 8] = store[TERM_BANK + j][8 + b];
+      for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+        assign column[slot] = store[bank][slot][n];
       end
+
+      assign bank_word[n][bank] = |(column & slot_hot);
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int n = 0; n < PTERMS; n++) begin
-        or_plane[k][n] = store[OR_BANK + k / 4][4 * (k % 4) + n / 8][n % 8];
-      end
+  for (genvar n = 0; n < 8; n++) begin : g_read_bit
+    assign read_data[n] = |(bank_word[n] & bank_hot);
+  end
+
+  // DELAYS AND SELECTS
+  for (genvar i = 0; i < 160; i++) begin : g_delay
+    assign delay[i] = store[i / 16][i % 16][2:0];
+  end
+
+  for (genvar m = 0; m < 48; m++) begin : g_select
+    assign source_select[m] = store[(160 + m) / 16][(160 + m) % 16];
+  end
+
+  // TERMS
+  for (genvar j = 0; j < PTERMS; j++) begin : g_term
+    for (genvar b = 0; b < 6; b++) begin : g_byte
+      assign care[j][8 * b +: 8]  = store[TERM_BANK + j][b];
+      assign value[j][8 * b +: 8] = store[TERM_BANK + j][8 + b];
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      order[s]        = store[SEQ_BANK][4 * s][0];
-      retry[s]        = store[SEQ_BANK][4 * s][1];
-      window[s]       = store[SEQ_BANK][4 * s + 1];
-      retry_length[s] = store[SEQ_BANK][4 * s + 2];
+  // OR PLANE
+  for (genvar k = 0; k < 8; k++) begin : g_row
+    for (genvar n = 0; n < PTERMS; n++) begin : g_term
+      assign or_plane[k][n] = store[OR_BANK + k / 4][4 * (k % 4) + n / 8][n % 8];
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 32; l++) begin
-      lane_select[l] = store[HUB_BANK + l / 8][2 * (l % 8)][6:0];
-      east_enable[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][0];
-      west_enable[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][1];
-      source_east[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][2];
-    end
+  // SEQUENCERS
+  for (genvar s = 0; s < 4; s++) begin : g_sequencer
+    assign order[s]        = store[SEQ_BANK][4 * s][0];
+    assign retry[s]        = store[SEQ_BANK][4 * s][1];
+    assign window[s]       = store[SEQ_BANK][4 * s + 1];
+    assign retry_length[s] = store[SEQ_BANK][4 * s + 2];
+  end
+
+  // HUB LANES
+  for (genvar l = 0; l < 32; l++) begin : g_lane
+    assign lane_select[l] = store[HUB_BANK + l / 8][2 * (l % 8)][6:0];
+    assign east_enable[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][0];
+    assign west_enable[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][1];
+    assign source_east[l] = store[HUB_BANK + l / 8][2 * (l % 8) + 1][2];
   end
 
 endmodule
