@@ -1,6 +1,76 @@
 include = "signoff/dtf_top.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/dtf_tile/views"
+
+[files]
+synth = "build/dtf_top/results/asap7/dtf_top/base/1_2_yosys.v"
+odb = "build/dtf_top/results/asap7/dtf_top/base/6_final.odb"
+gds = "build/dtf_top/results/asap7/dtf_top/base/6_final.gds"
+
+# MACROS
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "dtf_tile"
+lef = "$tile_views/dtf_tile.lef"
+lib = { slow = "$tile_views/dtf_tile_slow.lib", typical = "$tile_views/dtf_tile_typical.lib", fast = "$tile_views/dtf_tile_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dtf_top/func.sdc"]
+
+[[mode]]
+name = "tiles_off"
+sdc = ["sdc/dtf_top/tiles_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dtf_top/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow turns every register into a scan flop after synthesis, stitches the top's segments into the tiles' chains in the layout, and gates each scan output with scan_mode"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n", "ring_rst_n"]
+modes = ["func", "tiles_off"]
+reason = "each reset pin enters only its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are links of the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trig_pwr_good"]
+reason = "the regulator's power-good level, asynchronous to fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.fab_request*", "u_ring_node.fab_ack*", "u_ring_node.ring_request*", "u_ring_node.ring_ack*"]
+reason = "the ring node's reset handshake levels between its fab_clk and ring_clk sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_request_fifo.write_gray*", "u_ring_node.u_request_fifo.read_gray*", "u_ring_node.u_answer_fifo.write_gray*", "u_ring_node.u_answer_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, a synchronizer for each bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_request_fifo.memory*", "u_ring_node.u_answer_fifo.memory*"]
+reason = "FIFO words, read only after the write pointer that announced them has crossed"
+
+# POWER
+[power]

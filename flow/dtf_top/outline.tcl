@@ -1,0 +1,77 @@
+# Strip outline of dtf_top, derived from the tile's LEF. Sourced by the
+# floorplan hooks, and run by make as "tclsh outline.tcl LEF die|core" to
+# print DIE_AREA and CORE_AREA.
+
+proc lef_size {lef cell} {
+  set file [open $lef]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[regexp "^\\s*MACRO\\s+$cell\\s*$" $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+      close $file
+      return [list $width $height]
+    }
+  }
+  close $file
+  error "no SIZE for $cell in $lef"
+}
+
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+
+proc derive_outline {tile_lef} {
+  lassign [lef_size $tile_lef dtf_tile] tile_width tile_height
+
+  # GRIDS
+  # Macro origins on a common multiple of the site (0.054) and the M5 pitch
+  # (0.048) in x, and of the row (0.27) and the M4 pitch (0.048) in y, so
+  # that the tiles' pins and rows fall on the top's tracks and rows.
+  set grid_x 0.432
+  set grid_y 2.16
+  set row 0.27
+
+  # TILE ROW
+  # A band of about 6 um above and below the row carries port buffers,
+  # repeaters and the clock spine. The channel is the widest that keeps the
+  # tile pitch on grid and the channel within 10 um.
+  set band 6.48
+  set pitch [snap_down [expr {$tile_width + 10.0}] $grid_x]
+  set channel [expr {$pitch - $tile_width}]
+  set row_length [expr {8 * $tile_width + 7 * $channel}]
+  set die_height [snap_up [expr {$tile_height + 2 * $band}] $row]
+
+  # WEST REGION
+  # Two fakeram_256x64 (16.72 x 42 um) stacked in one column, pins facing
+  # west to the ring node, capture, recovery, BIST and sequencer, which
+  # take about 130 um of the 80 um high core at 30% utilization (the
+  # top's own cells less the channel and band logic). The SRAMs get a
+  # 14 um lane to tile 0 so that its rows keep taps.
+  set sram_width 16.72
+  set sram_height 42.0
+  set west_logic 129.6
+  set sram_x [snap_up $west_logic $grid_x]
+  set lane 14.256
+  set east_margin 4.32
+  set tile_x0 [snap_up [expr {$sram_x + $sram_width + $lane}] $grid_x]
+  set die_width [snap_up [expr {$tile_x0 + $row_length + $east_margin}] $grid_x]
+  set sram_y [snap_down [expr {($die_height - 2 * $sram_height) / 2}] $grid_y]
+
+  return [dict create tile_width $tile_width tile_height $tile_height pitch $pitch \
+    channel $channel band $band die_width $die_width die_height $die_height \
+    tile_x0 $tile_x0 tile_y $band sram_x $sram_x sram_y $sram_y \
+    sram_width $sram_width sram_height $sram_height core_margin 0.54 \
+    aspect [expr {$die_width / $die_height}]]
+}
+
+if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
+  lassign $argv lef what
+  set outline [derive_outline $lef]
+  set width [dict get $outline die_width]
+  set height [dict get $outline die_height]
+  set margin [dict get $outline core_margin]
+  switch $what {
+    die { puts [format "0 0 %.3f %.3f" $width $height] }
+    core { puts [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] }
+    default { dict for {key value} $outline { puts [format "%-12s %s" $key $value] } }
+  }
+}

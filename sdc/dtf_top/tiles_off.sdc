@@ -1,0 +1,28 @@
+set fab_period 1176
+set ring_period 5000
+
+# SCAN CONTROL
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# TILES OFF
+# With VDD_TRIG off the sequencer holds the clamps closed and the ring
+# bypassed, so no path that starts in a tile is live. The isolation and
+# bypass registers keep their value 1 for the whole mode. The registers
+# have only an inverted output (QN), where the value is set inverted.
+proc hold_register {pattern value} {
+  set cells [get_cells $pattern]
+  if {![llength $cells]} { error "tiles_off.sdc: no register matches $pattern" }
+  foreach pin [get_pins -of_objects $cells -filter "direction == output"] {
+    set inverted [expr {[get_property $pin lib_pin_name] eq "QN"}]
+    # The stored value of a held register, on its output pin
+    set_case_analysis [expr {$inverted ? !$value : $value}] $pin
+  }
+}
+
+# Clamps closed
+hold_register {u_power_seq.iso_q*} 1
+# Ring bypassed around every tile position
+hold_register {u_power_seq.bypass_q*} 1
+
+source sdc/dtf_top/common.sdc
