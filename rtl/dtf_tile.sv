@@ -1,6 +1,6 @@
 // Match tile of the defect-detection fabric.
 module dtf_tile #(
-  parameter int PTERMS = 16
+  parameter int PTERMS = 22
 ) (
   input  logic        fab_clk,
   input  logic        tile_rst_n,
@@ -20,7 +20,7 @@ module dtf_tile #(
   output logic [7:0]  ring_out_data,
   output logic [7:0]  cond,
   input  logic        scan_en,
-  // Scan chains are stitched by the flow, which also ties off these two.
+  // Scan insertion connects these, so the RTL leaves them unread.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   input  logic [7:0]  scan_in,
@@ -175,6 +175,8 @@ module dtf_tile #(
     .source_east   (source_east)
   );
 
+  // SCAN
+  // Tied off until scan insertion replaces the ties with the chain ends.
   assign scan_out = '0;
 
 endmodule

@@ -1,6 +1,6 @@
 // Configuration registers of the match tile, with read-back and clock gates.
 module dtf_tile_regs #(
-  parameter int PTERMS = 16
+  parameter int PTERMS = 22
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -76,15 +76,15 @@ module dtf_tile_regs #(
     return 1'b0;
   endfunction
 
-  logic                      reset;
-  logic                      in_range;
-  logic                      write_enable;
-  logic [15:0]               slot_load;
-  logic [7:0]                load_data;
-  logic [BANKS-1:0][15:0][7:0] store;   // every address as read back
-  logic [7:0][BANKS-1:0]     bank_word;   // bit, then bank
-  logic [15:0]               slot_hot;
-  logic [BANKS-1:0]          bank_hot;
+  logic                        reset;
+  logic                        in_range;
+  logic                        write_enable;
+  logic [15:0]                 slot_hot;
+  logic [BANKS-1:0]            bank_hot;
+  logic [15:0]                 slot_load;
+  logic [7:0]                  load_data;
+  logic [BANKS-1:0][15:0][7:0] store;       // every address as read back
+  logic [7:0][BANKS-1:0]       bank_word;   // bit, then bank
 
   // WRITE DECODE
   // Reset loads zero through the write port of every register, with every
@@ -98,6 +98,8 @@ module dtf_tile_regs #(
   assign load_data    = write_data & {8{rst_n}};
 
   // REGISTER BANKS
+  // The bank's clock gate does the bank decode, so a register's own load
+  // enable only decodes its slot.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     if (bank_used(bank)) begin : g_config
       logic bank_enable;
@@ -130,9 +132,9 @@ module dtf_tile_regs #(
         end
       end
     end else if (bank == STATUS_BANK) begin : g_status
-      assign store[bank][0]     = 8'(PTERMS);
-      assign store[bank][1]     = cond;
-      assign store[bank][15:2]  = '0;
+      assign store[bank][0]    = 8'(PTERMS);
+      assign store[bank][1]    = cond;
+      assign store[bank][15:2] = '0;
     end else begin : g_unused
       assign store[bank] = '0;
     end
