@@ -29,37 +29,30 @@ reason = "the flow turns every register into a scan flop after synthesis, and st
 # PORT BUDGETS
 [[timing.port]]
 name = ["core_tap*"]
-modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.59]
 
 [[timing.port]]
 name = ["uncore_tap*"]
-modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = ["hub_west_in*", "hub_east_in*"]
-modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.88]
 
 [[timing.port]]
 name = ["hub_west_out*", "hub_east_out*", "hub_west_en*", "hub_east_en*", "cond*"]
-modes = ["func", "tiles_off"]
 output_ns = [0.0, 0.90]
 
 [[timing.port]]
 name = ["ring_in_*"]
-modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.20]
 
 [[timing.port]]
 name = ["ring_out_*"]
-modes = ["func", "tiles_off"]
 output_ns = [0.0, 0.20]
 
 [[timing.port]]
 name = ["tile_rst_n"]
-modes = ["func", "tiles_off"]
 input_ns = [0.0, 0.60]
 
 [[timing.port]]
