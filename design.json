@@ -33,11 +33,12 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "dtf_tb",
-    "files": ["model/dtf_model.sv", "tb/dtf_tb.sv"],
+    "files": ["model/dtf_model.sv", "tb/dtf_tb_pkg.sv", "tb/dtf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=capture", "+test=bist", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dtf_model.sv",
