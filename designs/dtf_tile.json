@@ -34,13 +34,15 @@
       "rtl/dtf_top.sv",
       "sim/fakeram_256x64.v",
       "model/dtf_model.sv",
+      "tb/dtf_tb_pkg.sv",
       "tb/dtf_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=capture", "+test=bist", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dtf_model.sv",
