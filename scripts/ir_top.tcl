@@ -1,18 +1,31 @@
-# LIBRARIES AND DESIGN
-# Typical corner, as signoff's ir check uses by default.
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach lib [glob $kit/asap7sc7p5t_*_TT_nldm_*.lib*] { read_liberty $lib }
-read_liberty $kit/fakeram_256x64.lib
-read_liberty $::env(TILE_VIEWS)/dtf_tile_typical.lib
-read_db $::env(TOP_ODB)
-read_sdc sdc/dtf_top/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-set_power_activity -input -activity 0.2
+# CELL POWER
+# The solver crashes where it reads Liberty itself, so a first session
+# writes each instance's power at the typical corner, as signoff's ir check
+# uses, and a second one solves the grid from that list alone.
+set powers [file join [file dirname $::env(BUMP_MAP)] ir_instances.tsv]
+if {![info exists ::env(IR_SOLVE)]} {
+  set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach lib [glob $kit/asap7sc7p5t_*_TT_nldm_*.lib*] { read_liberty $lib }
+  read_liberty $kit/fakeram_256x64.lib
+  read_liberty $::env(TILE_VIEWS)/dtf_tile_typical.lib
+  read_db $::env(TOP_ODB)
+  read_sdc sdc/dtf_top/func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  report_power
+  set out [open $powers w]
+  foreach inst [get_cells *] {
+    puts $out "[string map {\\ {}} [get_full_name $inst]]\t[lindex [sta::instance_power $inst [sta::cmd_scene]] 3]"
+  }
+  close $out
+  exec env IR_SOLVE=1 openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  exit
+}
 
+read_db $::env(TOP_ODB)
+set supply 0.7
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set supply 0.7
 
 # RESISTANCE
 # Sheet and cut resistances of the kit's extraction rules, in ohms. The
@@ -20,6 +33,14 @@ set supply 0.7
 set ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
   V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
+
+set stream [open $powers]
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] name watts
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && $watts > 0} { psm::set_inst_power $inst [sta::cmd_scene] $watts }
+}
+close $stream
 
 # MACRO POWER
 # Each SRAM counts 3 mW. The tile's power is an estimate from the stated
@@ -78,7 +99,7 @@ foreach net {VDD_TRIG VDD VSS} {
   set worst_at ""
   set by_tile {}
   while {[gets $stream line] >= 0} {
-    lassign [split $line ,] name x y volts
+    lassign [split $line ,] name terminal layer x y volts
     set drop [expr {abs($volts - ($net eq "VSS" ? 0.0 : $supply))}]
     if {$drop > $worst} { set worst $drop; set worst_at $name }
     if {[regexp {^u_tile_[0-7]$} $name]} { dict set by_tile $name $drop }

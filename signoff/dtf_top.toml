@@ -39,6 +39,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow turns every register into a scan flop after synthesis, stitches the top's segments into the tiles' chains in the layout, and gates each scan output with scan_mode"
 
+# PORT BUDGETS IN SHIFT
+# Shift keeps the functional port delays against the 10 ns clocks.
+[[timing.port]]
+name = ["core_tap*"]
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["uncore_tap*", "cap_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["flush_req"]
+modes = ["shift"]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["cap_data*", "cap_valid", "cap_last"]
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["ring_rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["ring_tx_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -64,8 +104,9 @@ reason = "the ring node's reset handshake levels between its fab_clk and ring_cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_request_fifo.write_gray*", "u_ring_node.u_request_fifo.read_gray*", "u_ring_node.u_answer_fifo.write_gray*", "u_ring_node.u_answer_fifo.read_gray*"]
-reason = "Gray-coded FIFO pointers, a synchronizer for each bit"
+from = ["u_ring_node.u_request_fifo.write_gray*", "u_ring_node.u_request_fifo.read_gray*", "u_ring_node.u_answer_fifo.write_gray*", "u_ring_node.u_answer_fifo.read_gray*",
+        "u_ring_node.u_request_fifo.write_binary*", "u_ring_node.u_request_fifo.read_binary*", "u_ring_node.u_answer_fifo.write_binary*", "u_ring_node.u_answer_fifo.read_binary*"]
+reason = "Gray-coded FIFO pointers, a synchronizer for each bit; synthesis merges the top Gray bit with the top binary bit, so that register also crosses"
 
 [[crossing]]
 scheme = "qualified"

@@ -47,6 +47,8 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.45
+# Timing-driven placement stops in its rebuffering (RSZ-2008) on a tap input buffer.
+export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE

@@ -16,8 +16,8 @@ proc lef_size {lef cell} {
   error "no SIZE for $cell in $lef"
 }
 
-proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
-proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+proc snap_up {value grid} { expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0} }
+proc snap_down {value grid} { expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0} }
 
 proc derive_outline {tile_lef} {
   lassign [lef_size $tile_lef dtf_tile] tile_width tile_height
@@ -36,24 +36,28 @@ proc derive_outline {tile_lef} {
   # tile pitch on grid and the channel within 10 um.
   set band 6.48
   set pitch [snap_down [expr {$tile_width + 10.0}] $grid_x]
-  set channel [expr {$pitch - $tile_width}]
+  set channel [expr {round(($pitch - $tile_width) * 1000) / 1000.0}]
   set row_length [expr {8 * $tile_width + 7 * $channel}]
   set die_height [snap_up [expr {$tile_height + 2 * $band}] $row]
 
   # WEST REGION
-  # Two fakeram_256x64 (16.72 x 42 um) stacked in one column, pins facing
-  # west to the ring node, capture, recovery, BIST and sequencer, which
-  # take about 130 um of the 80 um high core at 30% utilization (the
-  # top's own cells less the channel and band logic). The SRAMs get a
-  # 14 um lane to tile 0 so that its rows keep taps.
+  # Two fakeram_256x64 (16.72 x 42 um) stack in one column with their pins
+  # facing west, to the ring node, capture, recovery, BIST and sequencer.
+  # Those take under 2,000 um2 of cells, so 60 um of the 80 to 95 um high
+  # core would hold them. The strip is then stretched to 9.2:1, inside the
+  # 9:1 to 10:1 of the floorplan, and the extra length goes to the west
+  # region, where the SRAMs and the west-end logic take their VDD bumps.
+  # The SRAMs keep a 14 um lane to tile 0 so that its rows keep taps.
   set sram_width 16.72
   set sram_height 42.0
-  set west_logic 129.6
-  set sram_x [snap_up $west_logic $grid_x]
   set lane 14.256
   set east_margin 4.32
-  set tile_x0 [snap_up [expr {$sram_x + $sram_width + $lane}] $grid_x]
-  set die_width [snap_up [expr {$tile_x0 + $row_length + $east_margin}] $grid_x]
+  set west_logic 60.0
+  set aspect 9.2
+  set least [expr {$west_logic + $sram_width + $lane + $row_length + $east_margin}]
+  set die_width [snap_up [expr {max($least, $aspect * $die_height)}] $grid_x]
+  set tile_x0 [snap_down [expr {$die_width - $east_margin - $row_length}] $grid_x]
+  set sram_x [snap_down [expr {$tile_x0 - $lane - $sram_width}] $grid_x]
   set sram_y [snap_down [expr {($die_height - 2 * $sram_height) / 2}] $grid_y]
 
   return [dict create tile_width $tile_width tile_height $tile_height pitch $pitch \

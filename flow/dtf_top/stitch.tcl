@@ -11,15 +11,16 @@ proc location {inst} {
 }
 
 # A synchronizer's two stages stay together, first stage first, so that
-# the first stage feeds only the second. West of tile 0 a chain runs
+# the first stage feeds only the second. Synthesis names the second stage
+# after the synchronizer's output q. West of tile 0 a chain runs
 # eastward; past it, out along the north half and back along the south
 # half, so that it ends near tile 0.
 proc order_flops {flops west_end middle} {
   set units {}
   set pairs {}
   foreach inst $flops {
-    if {[regexp {^(.*)\.stage([12])\$} [$inst getName] -> prefix stage]} {
-      dict lappend pairs $prefix [list $stage $inst]
+    if {[regexp {^(.*sync[^.]*)\.(stage1|stage2|q)\$} [$inst getName] -> prefix stage]} {
+      dict lappend pairs $prefix [list [expr {$stage eq "stage1" ? 1 : 2}] $inst]
     } else {
       lappend units [list $inst]
     }
@@ -95,8 +96,8 @@ for {set c 0} {$c < 8} {incr c} {
   # a slice boundary splits one, which moves the boundary by one flop.
   set first [expr {$c * $length}]
   set last [expr {min(($c + 1) * $length, [llength $ordered]) - 1}]
-  if {[regexp {\.stage1\$} [[lindex $ordered $last] getName]]} { incr last }
-  if {$c > 0 && [regexp {\.stage2\$} [[lindex $ordered $first] getName]]} { incr first }
+  if {[regexp {sync[^.]*\.stage1\$} [[lindex $ordered $last] getName]]} { incr last }
+  if {$c > 0 && [regexp {sync[^.]*\.(stage2|q)\$} [[lindex $ordered $first] getName]]} { incr first }
   set chain [lrange $ordered $first $last]
 
   set previous [[$block findBTerm "scan_in\[$c\]"] getNet]

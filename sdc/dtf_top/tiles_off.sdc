@@ -2,7 +2,9 @@ set fab_period 1176
 set ring_period 5000
 
 # SCAN CONTROL
+# Functional mode: scan outputs closed, sequencer owns the clamps
 set_case_analysis 0 [get_ports scan_mode]
+# Every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # TILES OFF
@@ -22,7 +24,8 @@ proc hold_register {pattern value} {
 
 # Clamps closed
 hold_register {u_power_seq.iso_q*} 1
-# Ring bypassed around every tile position
-hold_register {u_power_seq.bypass_q*} 1
+# Ring bypassed around every tile position. Synthesis names the register
+# after the sequencer output ring_bypass.
+hold_register {u_power_seq.*bypass*} 1
 
 source sdc/dtf_top/common.sdc
