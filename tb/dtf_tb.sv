@@ -111,6 +111,8 @@ module dtf_tb;
   bit          flush_check = 1'b1;
   int          flush_blind;
   longint      flush_log[$];
+  longint      flush_cycles;
+  longint      flush_compared;
   bit [1023:0] tap_rest;            // {uncore_tap, core_tap} between scripts
   bit [1023:0] tap_script[$];
   bit          tap_script_first;
@@ -155,12 +157,17 @@ module dtf_tb;
       fab_edge++;
 
       // flush against the model
-      if (flush_req === 1'b1)
+      if (flush_req === 1'b1) begin
         flush_log.push_back(fab_edge - 1);
-      if (flush_blind > 0)
+        flush_cycles++;
+      end
+      if (flush_blind > 0) begin
         flush_blind--;
-      else if (flush_check && host.blinding == 0 && fab_edge > 4 && flush_req !== model.flush_req)
-        fail($sformatf("flush_req %0b, model %0b, register edge %0d", flush_req, model.flush_req, fab_edge - 1));
+      end else if (flush_check && host.blinding == 0 && fab_edge > 4) begin
+        flush_compared++;
+        if (flush_req !== model.flush_req)
+          fail($sformatf("flush_req %0b, model %0b, register edge %0d", flush_req, model.flush_req, fab_edge - 1));
+      end
       model.step(core_tap, uncore_tap, fab_edge);
 
       // capture port rules
@@ -276,6 +283,9 @@ module dtf_tb;
     bit [7:0]  data;
     bit [7:0]  expected;
     frame_t    f;
+    // a reset may have begun between the answer's CTL byte and its DATA byte
+    if (host.frames[id].fabric && host.frames[id].start >= 0)
+      void'(resolve_outcome(id));
     f = host.frames[id];
     host.frames[id].done = 1'b1;
     host.pending--;
@@ -2161,7 +2171,7 @@ module dtf_tb;
     drain();
     wait_ring(40);
 
-    $display("%0d fab_clk edges, %0d host.frames", fab_edge, host.frames.size());
+    $display("%0d frames, %0d fab_clk cycles of flush_req against the model, %0d with flush_req set", host.frames.size(), flush_compared, flush_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else
