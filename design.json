@@ -1,6 +1,7 @@
 {
   "top": "dtf_top",
   "files": [
+    "rtl/dtf_pkg.sv",
     "rtl/dtf_sync.sv",
     "rtl/dtf_clock_gate.sv",
     "rtl/dtf_delay_line.sv",

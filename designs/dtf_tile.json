@@ -1,6 +1,7 @@
 {
   "top": "dtf_tile",
   "files": [
+    "rtl/dtf_pkg.sv",
     "rtl/dtf_clock_gate.sv",
     "rtl/dtf_delay_line.sv",
     "rtl/dtf_crossbar.sv",

@@ -1,6 +1,6 @@
 // Programmable logic array of masked product terms and its OR plane.
 module dtf_match_array #(
-  parameter int PTERMS = 22,
+  parameter int PTERMS = dtf_pkg::PTERMS,
   parameter int INPUTS = 48,
   parameter int ROWS   = 8
 ) (

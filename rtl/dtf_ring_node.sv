@@ -353,7 +353,10 @@ module dtf_ring_node (
 
   // INJECTION
   logic [TAG_BITS-1:0] head_tag;
+  // ACCEPTED and bits 5:4 of the arriving CTL are replaced on injection.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]          head_control;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                head_top;
   logic                start;
   logic                discard;

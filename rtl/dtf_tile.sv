@@ -1,6 +1,6 @@
 // Match tile of the defect-detection fabric.
 module dtf_tile #(
-  parameter int PTERMS = 22
+  parameter int PTERMS = dtf_pkg::PTERMS
 ) (
   input  logic        fab_clk,
   input  logic        tile_rst_n,

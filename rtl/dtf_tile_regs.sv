@@ -1,6 +1,6 @@
 // Configuration registers of the match tile, with read-back and clock gates.
 module dtf_tile_regs #(
-  parameter int PTERMS = 22
+  parameter int PTERMS = dtf_pkg::PTERMS
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

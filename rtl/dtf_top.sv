@@ -28,7 +28,7 @@ module dtf_top (
 
   // Product terms of dtf_tile as built with its default parameter. The tile
   // is instantiated without an override, so this value must follow it.
-  localparam int PTERMS = 16;
+  localparam int PTERMS = dtf_pkg::PTERMS;
 
   localparam int CLAMP_WIDTH = 8 + 4 * 32 + 10 + 8;
 

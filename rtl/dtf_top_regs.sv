@@ -1,6 +1,6 @@
 // Top registers (ring UNIT 0) on the ring node's register bus.
 module dtf_top_regs #(
-  parameter int PTERMS = 16
+  parameter int PTERMS = dtf_pkg::PTERMS
 ) (
   input  logic        clk,
   input  logic        rst_n,

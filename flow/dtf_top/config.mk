@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = dtf_top
 # SOURCES
 # The tile is a hard macro here, so its own modules stay out of synthesis.
 # The clock gate wrapper is shared.
-TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_ROOT)/design.json"))["files"]; tile = set(json.load(open("$(TOP_ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_clock_gate.sv"}; print(" ".join(f for f in top if f not in tile))')
+TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_ROOT)/design.json"))["files"]; tile = set(json.load(open("$(TOP_ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_pkg.sv", "rtl/dtf_clock_gate.sv"}; print(" ".join(f for f in top if f not in tile))')
 export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export SYNTH_HDL_FRONTEND = slang
