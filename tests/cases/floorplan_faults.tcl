@@ -90,6 +90,15 @@ puts $cases "routing_layer\tmax_routing_layer\t$good\t$out/routing_layer.mk"
 puts "wrote routing_layer, expected to fail max_routing_layer"
 
 if {$level eq "dtf_tile"} {
+  # TAP BITS SWAPPED
+  set db [fresh]
+  set block [block_of $db]
+  set one [[$block findBTerm {core_tap[1]}] getBBox]
+  set two [[$block findBTerm {core_tap[2]}] getBBox]
+  move_pin $block {core_tap[1]} [$two xMin] [$two yMin]
+  move_pin $block {core_tap[2]} [$one xMin] [$one yMin]
+  save $db tap_bits_swapped bus_order
+
   # PLAIN FLOP
   set db [fresh]
   set block [block_of $db]
