@@ -170,6 +170,9 @@ module dtf_tb;
       end
       model.step(core_tap, uncore_tap, fab_edge);
 
+      if (scan_out !== 9'd0)
+        fail($sformatf("scan_out %03h with scan_mode low", scan_out));
+
       // capture port rules
       if (fab_edge > 4) begin
         if (seen_valid && !seen_ready) begin
@@ -728,6 +731,7 @@ module dtf_tb;
     int     best_hits;
     int     hits;
     int     tile_hits;
+    bit     uniform;
     longint cycle;
     if (entries.size() == 0)
       return 0;
@@ -737,8 +741,18 @@ module dtf_tb;
         break;
       end
 
-    // The timestamp origin is the synchronized end of fab_rst_n, a few edges after the pin.
-    if (!stamp_known || stamp_epoch != fab_reset_from.size()) begin
+    // The timestamp origin is the synchronized end of fab_rst_n, a few edges
+    // after the pin. It is found once per reset from a history whose entries
+    // differ, since a uniform one fits any origin.
+    uniform = 1'b1;
+    foreach (entries[n])
+      if (entries[n].cond != entries[0].cond || entries[n].link != entries[0].link)
+        uniform = 1'b0;
+    if (stamp_epoch != fab_reset_from.size())
+      stamp_known = 1'b0;
+    if (!stamp_known && uniform) begin
+      stamp_offset = 2;
+    end else if (!stamp_known) begin
       best = 0;
       best_hits = -1;
       for (int offset = -1; offset <= 5; offset++) begin
@@ -1309,6 +1323,20 @@ module dtf_tb;
     if (value[READING] || value[ARMED])
       fail($sformatf("CAP_STATUS %02h after an empty read-out", value));
 
+    note("tiles off: every tile output clamped to 0");
+    taps_random = 1'b1;
+    top_write(CAP_CTRL, ARM);
+    wait_fab(20);
+    top_write(CAP_CTRL, ABORT);
+    taps_random = 1'b0;
+    read_out(count);
+    void'(compare_entries("capture with the tiles off"));
+    foreach (entries[n])
+      if (entries[n].cond != 0 || entries[n].link != 0) begin
+        fail($sformatf("entry %0d cond %016h link %08h with the tiles off", n, entries[n].cond, entries[n].link));
+        break;
+      end
+
     power_up();
     arm_condition(0, 0, 0, 0, 3);
     drive_link_bits();
@@ -1373,8 +1401,29 @@ module dtf_tb;
       if (entries[n].cond[0])
         fail($sformatf("entry %0d holds the trigger condition before the trigger", n));
 
-    note("capture stopped by an abort, no trigger");
+    note("trigger from tile 5 condition 6, post count 4");
+    arm_condition(5, 6, 0, 0, 3);
     post_top(CAP_TRIG + 0, 8'h00);
+    post_top(CAP_TRIG + 5, 8'h40);
+    post_top(CAP_POST, 8'd4);
+    drain();
+    random_mask[tap_index(5, 3)] = 1'b0;
+    taps_random = 1'b1;
+    top_write(CAP_CTRL, ARM);
+    wait_fab(40);
+    pulse('{tap_index(5, 3)}, '{0}, 1, origin);
+    wait_fab(30);
+    taps_random = 1'b0;
+    capture_status(value);
+    if (value[ARMED] || !value[TRIGGERED] || !value[DONE])
+      fail($sformatf("CAP_STATUS %02h after a trigger from tile 5", value));
+    read_out(count);
+    void'(compare_entries("capture triggered by tile 5"));
+    if (entries.size() < 5 || !entries[entries.size() - 5].cond[46])
+      fail("the trigger entry from tile 5 is not followed by exactly 4 entries");
+
+    note("capture stopped by an abort, no trigger");
+    post_top(CAP_TRIG + 5, 8'h00);
     drain();
     taps_random = 1'b1;
     top_write(CAP_CTRL, ARM);
