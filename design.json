@@ -43,7 +43,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/dtf_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "dtf_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/dtf_top/config.mk", "sdc": ["sdc/dtf_top/func.sdc"]},
   "goal": {"figure": "bench_snapshots_per_cycle", "claimed": null},

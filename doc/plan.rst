@@ -1,0 +1,309 @@
+Jackrabbit-DTF implementation plan
+==================================
+
+The defect-detection fabric watches control signals tapped from one core
+complex and flushes the pipeline when a condition loaded in the field
+matches, so that errata found after tapeout can be worked around in silicon.
+A fabric is a strip about 10:1 between the core complex (north) and the
+uncore (south). Eight identical match tiles sit in one row on the switched
+rail VDD_TRIG, and the always-on top on VDD holds what must survive a tile
+power-down. The detection scheme follows the signal selection, hub and bug
+detection units of "Phoenix: Detecting and Recovering from Permanent
+Processor Design Bugs with Programmable Hardware" (sections 3.2 and 3.4).
+
+What is seen at the ports and registers is specified in ``interface.rst``
+and ``register_map.rst``. This note gives the sizes, floorplan, clocking,
+power and test structure, and how each was derived. Figures name the run
+that produced them. Runs are recorded in ``runs/``.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+     - Supply
+   * - tile partition
+     - ``dtf_tile``
+     - ``u_tile_0`` to ``u_tile_7``, all R0
+     - M2 to M6
+     - VDD_TRIG, VSS
+   * - top
+     - ``dtf_top``
+     - one
+     - M2 to M7
+     - VDD, VSS (VDD_TRIG passes to the tiles)
+
+M8 and M9 carry power only. The tile is hardened once and placed eight
+times.
+
+Tile units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - tap and hub input registers
+     - ``dtf_tile``
+     - 128 tap registers, 32 hub input registers with their east or west select
+   * - delay compensation
+     - ``dtf_delay_line``
+     - 160 lines of 7 stages with an 8:1 select into the snapshot register
+   * - selection crossbar
+     - ``dtf_crossbar``
+     - 48 selects of 160:1 into the selection register
+   * - logic array
+     - ``dtf_match_array``
+     - ``PTERMS`` masked product terms and an 8-row OR plane
+   * - sequencers
+     - ``dtf_sequencer``
+     - four, each with a window and a retry counter
+   * - hub port
+     - ``dtf_hub_port``
+     - 32 lanes of 128:1 select with east and west registers and drive enables
+   * - ring stop and configuration
+     - ``dtf_ring_stop``, ``dtf_tile_regs``
+     - the tile's internal ring stop, the register map behind 32 clock gates
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - hub links
+     - ``dtf_hub_link``
+     - eastbound and westbound links, registers between tiles 2 and 3 and between 5 and 6
+   * - clamps
+     - ``dtf_clamp``
+     - AND gates on every tile output, one instance per tile
+   * - condition transport
+     - ``dtf_cond_pipe``
+     - two stages for the 64 condition bits
+   * - recovery
+     - ``dtf_recovery``
+     - sticky bits, enables and the ``flush_req`` register
+   * - capture
+     - ``dtf_capture``
+     - 256-entry history, read-out with two hold registers, SRAM arbiter
+   * - SRAM wrapper
+     - ``dtf_sram_256x64``
+     - ``fakeram_256x64`` with the BIST select (``u_sram_a``, ``u_sram_b``)
+   * - memory BIST
+     - ``dtf_mbist``
+     - March C- over both SRAMs
+   * - ring node
+     - ``dtf_ring_node``, ``dtf_async_fifo``
+     - chip ring node at ``ring_clk``, request and answer FIFOs, internal ring injection
+   * - top registers
+     - ``dtf_top_regs``
+     - register map of UNIT 0
+   * - power-state sequencer
+     - ``dtf_power_seq``
+     - regulator handshake, tile clock gates, tile reset, clamps, ring bypass
+   * - wrappers
+     - ``dtf_sync``, ``dtf_clock_gate``
+     - the only places where synchronizer flops and ICG cells appear
+
+Sizing
+------
+
+The product-term count was set from the flow's first synthesis of the tile
+(``make tile-synth``), counting cells less buffers and ties as sign-off does.
+The planned 26,000 cells a tile are met most nearly by 12 terms, the low end
+of the accepted 12 to 24, so ``PTERMS`` is 12 (``rtl/dtf_pkg.sv``).
+
+.. list-table:: Tile synthesis by product terms (``make tile-synth``, RTL of commit 7acd3cd)
+   :header-rows: 1
+
+   * - ``PTERMS``
+     - cells
+     - buffers and ties
+     - cells less buffers
+     - registers
+     - cell area (um2)
+   * - 12
+     - 31,560
+     - 3,930
+     - 27,630
+     - 4,136
+     - 4,020
+   * - 16
+     - 32,856
+     - 4,138
+     - 28,718
+     - 4,552
+     - 4,280
+   * - 22
+     - 35,583
+     - 4,337
+     - 31,246
+     - 5,176
+     - 4,720
+
+The crossbar, delay lines and hub selects do not change with ``PTERMS`` and
+take about two thirds of the tile. Writing the wide selects as two-level
+one-hot selects took the tile from 41,263 to 32,856 cells at 16 terms
+(``runs/dtf_tile_first.rst``).
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square. Its core is sized for 54% utilization of the cell area
+after scan replacement, because every register becomes an SDFH scan flop at
+the floorplan, which adds about 0.073 um2 a register. Pins are placed by
+edge from the data flow and in bit order along each edge, so that a bus lines
+up with the same bus of the neighbouring tile.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``core_tap``
+   * - south
+     - ``uncore_tap``
+   * - west
+     - ``hub_west_in``, ``hub_west_out``, ``hub_west_en``, ``ring_in_*``, ``cond``, ``scan_in``, ``scan_en``, ``scan_mode``, ``tile_rst_n``, ``fab_clk``
+   * - east
+     - ``hub_east_in``, ``hub_east_out``, ``hub_east_en``, ``ring_out_*``, ``scan_out``
+
+Top
+~~~
+
+The strip is derived from the tile's LEF by ``flow/dtf_top/outline.tcl``:
+
+- The tile pitch is the tile width plus the widest channel that keeps the
+  pitch on a 0.432 um grid (the common multiple of the site and the M5
+  pitch) and the channel at most 10 um.
+- A band of 6.48 um above and below the tile row carries the top's port
+  buffers, repeaters and the clock spine, so the die is the tile height plus
+  13 um.
+- The west region holds the two SRAMs stacked in one column with their pins
+  (left edge, M4) facing west, to the ring node, capture, recovery, BIST and
+  sequencer between them and the west ports. The SRAMs keep a 14 um lane to
+  tile 0 so that the rows there keep their taps.
+- The west-end logic needs under 2,000 um2, so the length is set by the
+  aspect ratio. The strip is stretched to 9.2:1, within the 9:1 to 10:1 aimed
+  at, and the extra length goes to the west region, where the SRAMs and the
+  west-end logic take their VDD bumps.
+
+Ports lie over their tiles: ``core_tap[64t+63:64t]`` on the north edge above
+tile t, ``uncore_tap`` likewise on the south edge, and the west-end ports on
+the west edge.
+
+Latency
+-------
+
+The latency table, the link stage count *s* for every tile pair and the
+alignment rule are in ``interface.rst`` (Latency, Hub links). A local
+condition with delay 0 flushes at E7 and a far-end one at E11.
+
+Clocking
+--------
+
+``fab_clk`` enters at the west end and runs along a buffered spine in a band,
+with one tap at each channel feeding that tile's clock gate
+(``gen_position[t].u_clock_gate``) and the channel's registers. The top's tree
+is balanced against the insertion delay of the tile view, west-end port
+registers included. Port budgets count from the mean clock arrival at the
+registers, and port registers must lie within 5% of the period (59 ps) of
+that mean, so the insertion delay does not eat the port budgets. The
+insertion delay is published in the integration notes once the trees are
+built. ``ring_clk`` is local to the ring node at the west end.
+
+Timing budgets
+--------------
+
+.. list-table:: Tile port budgets (``sdc/dtf_tile/ports.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Outside the tile (ps)
+     - Derivation
+   * - ``core_tap``
+     - 590 in
+     - 530 ps outside the top and 60 ps for the top's port buffer and band
+   * - ``uncore_tap``
+     - 530 in
+     - 470 ps outside the top and the same 60 ps
+   * - ``hub_*_in``
+     - 880 in
+     - 639 ps in the top for a clamp, three lane multiplexers and three tile pitches
+   * - ``hub_*_out``, ``hub_*_en``
+     - 900 out
+     - the output registers keep 241 ps to the pin
+   * - ``cond``
+     - 900 out
+     - the top has the clamp and the wire to its first transport stage
+   * - ``ring_in_*``, ``ring_out_*``
+     - 200 in, 200 out
+     - channel registers across a channel of at most 10 um
+   * - ``tile_rst_n``
+     - 600 in
+     - from the power-state sequencer up to 700 um along the strip
+
+The match path (selection register through masks, terms, OR plane and
+sequencer to the condition register) is one cycle: 1.176 ns less 35 ps of
+uncertainty and the 5% derate.
+
+Power
+-----
+
+The tiles sit on VDD_TRIG, which the platform regulator switches, and the top
+on VDD (``upf/dtf_top.upf``). Isolation is the RTL clamps in the top under
+the power-state sequencer, and no kit cell is added for it.
+
+The static drop limit is 3% at 1.25 times peak power, which is 2.4% at the
+workload's power. We give 0.4% to the tile (its pins to its cells) and 2.0%
+to the top (bumps to the tile pins for VDD_TRIG, bumps to the cells for VDD).
+Each SRAM counts 3 mW. The workload is the sustained bench run
+(``+test=workload``) with every term armed and capture writing every cycle.
+
+Bumps lie on a 50 um grid in two rows over the strip. Over the tile row
+VDD_TRIG and VSS alternate in a checkerboard, and VDD takes only the sites
+its own drop needs. The map is generated by ``scripts/bump_map.tcl`` from
+the floorplan and counts the sites of each rail over each tile.
+
+Test
+----
+
+Full scan: the tile has 8 chains. Top chain c (0 to 7) runs through the
+top's own ``fab_clk`` segment and then chain c of tiles 0 to 7 in order.
+Chain 8 holds the ``ring_clk`` registers. Scan outputs are gated by
+``scan_mode``. While ``scan_mode`` is 1 the clamps are open and
+``trig_pwr_req`` is held on, so scan needs VDD_TRIG on. Clock gates take
+``scan_en`` on their test input.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Top
+     - Tile
+   * - ``func``
+     - both clocks at speed
+     - ``fab_clk`` at 1.176 ns
+   * - ``tiles_off``
+     - clamps closed and ring bypassed by case analysis
+     - clocked with ``tile_rst_n`` held asserted (the power-up and power-down window)
+   * - ``shift``
+     - ``scan_en`` and ``scan_mode`` at 1, clocks at 10 ns
+     - the same
