@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=capture", "+test=bist", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer"],
+    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=registers", "+test=capture", "+test=bist", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -800,40 +800,46 @@ module dtf_tb;
     post_tile(t, ORPLANE_BASE + 4 * c + j / 8, 8'(1 << (j % 8)));
   endfunction
 
+  // Every match input is cared by at least one term, every term by a few
+  // inputs, and the four sequencers of a tile run in different modes.
   function automatic void load_random_signature(int t);
+    bit [47:0] care[24];
+    bit [47:0] value[24];
     bit [23:0] rows[8];
-    bit [7:0]  care;
-    int        b;
-    int        source;
+    int        j;
 
     for (int n = 0; n < 12; n++)
       post_tile(t, DELAY_BASE + $urandom_range(159), 8'($urandom_range(7)));
-    for (int m = 0; m < 24; m++) begin
-      source = $urandom_range(171);
-      post_tile(t, XSEL_BASE + m, 8'(source));
+    for (int m = 0; m < INPUTS; m++)
+      post_tile(t, XSEL_BASE + m, 8'($urandom_range(171)));
+    for (int k = 0; k < 24; k++) begin
+      care[k] = 0;
+      value[k] = {$urandom, $urandom};
     end
-    post_tile(t, XSEL_BASE + 24 + $urandom_range(23), 8'($urandom_range(159)));
-    for (int j = 0; j < model.pterms; j++) begin
-      b = $urandom_range(2);
-      care = 0;
-      while ($countones(care) < 3)
-        care[$urandom_range(7)] = 1'b1;
-      post_tile(t, CARE_BASE + 16 * j + b, care);
-      post_tile(t, VALUE_BASE + 16 * j + b, 8'($urandom));
-    end
+    for (int m = 0; m < INPUTS; m++)
+      care[m % model.pterms][m] = 1'b1;
+    for (int k = 0; k < model.pterms; k++)
+      while ($countones(care[k]) < 3)
+        care[k][$urandom_range(47)] = 1'b1;
+    for (int k = 0; k < model.pterms; k++)
+      for (int b = 0; b < 6; b++)
+        if (care[k][8*b +: 8] != 0) begin
+          post_tile(t, CARE_BASE + 16 * k + b, care[k][8*b +: 8]);
+          post_tile(t, VALUE_BASE + 16 * k + b, value[k][8*b +: 8]);
+        end
     for (int k = 0; k < 8; k++)
       rows[k] = 0;
-    for (int j = 0; j < model.pterms; j++) begin
+    for (j = 0; j < model.pterms; j++) begin
       rows[j % 8][j] = 1'b1;
       rows[$urandom_range(7)][j] = 1'b1;
     end
     for (int k = 0; k < 8; k++)
-      for (int b2 = 0; b2 * 8 < model.pterms; b2++)
-        post_tile(t, ORPLANE_BASE + 4 * k + b2, rows[k][8*b2 +: 8]);
-    for (int s = 0; s < 4; s++) begin
-      post_tile(t, SEQ_CTRL + 4 * s, 8'($urandom_range(3)));
-      post_tile(t, SEQ_WINDOW + 4 * s, 8'($urandom_range(1, 12)));
-      post_tile(t, SEQ_RETRY + 4 * s, 8'($urandom_range(1, 12)));
+      for (int b = 0; b * 8 < model.pterms; b++)
+        post_tile(t, ORPLANE_BASE + 4 * k + b, rows[k][8*b +: 8]);
+    for (int q = 0; q < 4; q++) begin
+      post_tile(t, SEQ_CTRL + 4 * q, 8'((t + q) % 4));
+      post_tile(t, SEQ_WINDOW + 4 * q, 8'($urandom_range(1, 12)));
+      post_tile(t, SEQ_RETRY + 4 * q, 8'($urandom_range(1, 12)));
     end
     for (int i = 0; i < 4; i++) begin
       post_tile(t, HSEL_BASE + 2 * (4 * t + i), 8'($urandom_range(127)));
@@ -1303,6 +1309,56 @@ module dtf_tb;
     if (value != 8'h10)
       fail($sformatf("TILE_COND of tile 6 %02h with the tap high, expected 10", value));
     tap_rest[tap_index(6, 100)] = 1'b0;
+  endtask
+
+  // REGISTERS
+  function automatic void tile_addresses(output int addresses[$]);
+    addresses.delete();
+    for (int i = 0; i < SOURCES; i++)
+      addresses.push_back(DELAY_BASE + i);
+    for (int m = 0; m < INPUTS; m++)
+      addresses.push_back(XSEL_BASE + m);
+    for (int j = 0; j < model.pterms; j++)
+      for (int b = 0; b < 6; b++) begin
+        addresses.push_back(CARE_BASE + 16 * j + b);
+        addresses.push_back(VALUE_BASE + 16 * j + b);
+      end
+    for (int k = 0; k < 8; k++)
+      for (int b = 0; b < 3; b++)
+        addresses.push_back(ORPLANE_BASE + 4 * k + b);
+    for (int q = 0; q < 4; q++)
+      for (int b = 0; b < 3; b++)
+        addresses.push_back(SEQ_CTRL + 4 * q + b);
+    for (int l = 0; l < LANES; l++) begin
+      addresses.push_back(HSEL_BASE + 2 * l);
+      addresses.push_back(HCTL_BASE + 2 * l);
+    end
+  endfunction
+
+  // Every register of every tile written with its own value, then read back,
+  // so that a stuck bit or a load enable that hits a neighbour shows.
+  task automatic test_registers();
+    int addresses[$];
+    power_up();
+    tile_addresses(addresses);
+    note($sformatf("%0d registers in each tile", addresses.size()));
+    for (int t = 0; t < TILES; t++)
+      foreach (addresses[n])
+        post_tile(t, addresses[n], 8'($urandom));
+    for (int t = 0; t < TILES; t++) begin
+      post_top(REC_ENABLE + t, 8'($urandom));
+      post_top(CAP_TRIG + t, 8'($urandom));
+    end
+    post_top(CAP_POST, 8'($urandom));
+    for (int t = 0; t < TILES; t++)
+      foreach (addresses[n])
+        void'(host.post(t + 1, addresses[n], 1'b0, 8'd0));
+    for (int t = 0; t < TILES; t++) begin
+      void'(host.post(0, REC_ENABLE + t, 1'b0, 8'd0));
+      void'(host.post(0, CAP_TRIG + t, 1'b0, 8'd0));
+    end
+    void'(host.post(0, CAP_POST, 1'b0, 8'd0));
+    drain();
   endtask
 
   // CAPTURE
@@ -2138,6 +2194,14 @@ module dtf_tb;
 
   initial begin
     wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "capture") begin
       test_capture();
       test_done = 1'b1;
@@ -2186,7 +2250,7 @@ module dtf_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "latency", "hub", "ring", "capture", "bist", "power", "resets", "sram_users", "sequencer"})) begin
+    if (!(test_name inside {"workload", "latency", "hub", "ring", "registers", "capture", "bist", "power", "resets", "sram_users", "sequencer"})) begin
       fail($sformatf("no test named %s", test_name));
       test_done = 1'b1;
     end
