@@ -5,8 +5,8 @@ export DESIGN_NAME = dtf_tile
 export DESIGN_NICKNAME = dtf_tile
 
 # SOURCES
-TILE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_ROOT)/designs/dtf_tile.json"))["files"]))')
 TILE_RTL_ROOT ?= $(TILE_ROOT)
+TILE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_RTL_ROOT)/designs/dtf_tile.json"))["files"]))')
 export VERILOG_FILES ?= $(addprefix $(TILE_RTL_ROOT)/,$(TILE_FILES))
 export SDC_FILE = $(TILE_ROOT)/sdc/dtf_tile/flow.sdc
 export SYNTH_HDL_FRONTEND = slang

@@ -37,7 +37,7 @@ tile-place: tile-floorplan
 tile-ci: tile-floorplan
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" $(TILE_RESULTS)/3_3_place_gp.odb
 	cd $(ROOT) && libs="$(call tile_libs,WC)" && for mode in func tiles_off shift; do \
-	  CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=sdc/dtf_tile/$$mode.sdc CHECK_LIBS="$$libs" \
+	  CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_UNLEGALIZED=1 CHECK_SDC=sdc/dtf_tile/$$mode.sdc CHECK_LIBS="$$libs" \
 	    openroad -no_init -exit flow/common/setup_checks.tcl > $(TILE_WORK)/setup_checks_$$mode.log 2>&1 \
 	    || { tail -20 $(TILE_WORK)/setup_checks_$$mode.log; exit 1; }; \
 	  tail -1 $(TILE_WORK)/setup_checks_$$mode.log; \
@@ -56,7 +56,7 @@ tile-views:
 	$(call tile_view,fast,BC,$(TILE_VIEW_ODB))
 
 $(TILE_WORK)/rtl/%:
-	mkdir -p $@ && git -C $(ROOT) archive $* rtl | tar -x -C $@
+	mkdir -p $@ && git -C $(ROOT) archive $* rtl designs/dtf_tile.json | tar -x -C $@
 
 # Placed slack at SS and FF in the functional mode
 TILE_REPORT_ODB ?= $(TILE_RESULTS)/3_place.odb
