@@ -33,10 +33,11 @@ proc tile_at {x} {
 
 # RAILS
 # West of the tile row VDD and VSS alternate. Over the row VDD_TRIG and VSS
-# alternate in a checkerboard, and VDD takes the VSS site of every fourth
-# column for the band logic along the strip, which VDD could not feed from
-# the west end alone.
-set vdd_every 4
+# alternate in a checkerboard, and VDD takes the VSS site of every eighth
+# column for the band logic along the strip. Fed from the west end alone,
+# VDD dropped 1.7% at the far end of the bands, and with every fourth
+# column VSS lost too many sites (2.25% at tile 0).
+set vdd_every 8
 set sites {}
 set column 0
 foreach x $columns {

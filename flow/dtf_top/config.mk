@@ -7,13 +7,16 @@ export DESIGN_NICKNAME = dtf_top
 
 # SOURCES
 # The tile is a hard macro here, so its own modules stay out of synthesis.
-# The clock gate wrapper is shared.
+# The package and the clock gate wrapper are shared.
 TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_ROOT)/design.json"))["files"]; tile = set(json.load(open("$(TOP_ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_pkg.sv", "rtl/dtf_clock_gate.sv"}; print(" ".join(f for f in top if f not in tile))')
 export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export TOP_SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The platform maps adders to ripple chains of half adders, which left the
+# capture timestamp (a 32-bit counter) 335 ps short after placement.
+export ADDER_MAP_FILE =
 
 # MACROS
 TILE_VIEWS ?= $(TOP_ROOT)/build/dtf_tile/views

@@ -40,11 +40,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch 5.4 -offset 
 
 # BUMP MESH
 # M8 runs along the strip and carries the current from the bump columns,
-# 50 um apart, to the tiles between them, so VDD_TRIG and VSS get two
-# straps of the widest M8 in each group and VDD one. M9 has a group of
-# three straps under every bump column (first column 25 um from the west
-# edge), within the 16 um pad, so each bump finds a strap of its own rail.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 15.0 -offset 1.0 -nets {VDD_TRIG VSS VDD_TRIG VSS VDD}
+# 50 um apart, to the tiles between them, in groups of the widest M8. VSS
+# returns the current of both rails and has the fewest bumps over some
+# tiles, so it gets three straps in a group, VDD_TRIG two and VDD one. M9
+# has a group of three straps under every bump column (first column 25 um
+# from the west edge), within the 16 um pad, so each bump finds a strap of
+# its own rail.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 18.0 -offset 1.0 -nets {VDD_TRIG VSS VSS VDD_TRIG VSS VDD}
 add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 50.0 -offset [expr {25.0 - 7.0}] -nets {VDD_TRIG VSS VDD}
 
 add_pdn_connect -grid top -layers {M1 M2}

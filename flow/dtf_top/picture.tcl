@@ -1,0 +1,22 @@
+# Instance boxes of a database for picture.py: kind, x0, y0, x1, y1 in um.
+read_db $::env(PICTURE_ODB)
+set out [open $::env(PICTURE_BOXES) w]
+set die [[ord::get_db_block] getDieArea]
+puts $out "die\t[ord::dbu_to_microns [$die xMin]]\t[ord::dbu_to_microns [$die yMin]]\t[ord::dbu_to_microns [$die xMax]]\t[ord::dbu_to_microns [$die yMax]]"
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "dtf_tile"} {
+    set kind tile
+  } elseif {[string match fakeram* $master]} {
+    set kind sram
+  } elseif {[string match TAPCELL* $master]} {
+    continue
+  } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+    set kind flop
+  } else {
+    set kind cell
+  }
+  set box [$inst getBBox]
+  puts $out "$kind\t[ord::dbu_to_microns [$box xMin]]\t[ord::dbu_to_microns [$box yMin]]\t[ord::dbu_to_microns [$box xMax]]\t[ord::dbu_to_microns [$box yMax]]"
+}
+close $out
