@@ -70,11 +70,13 @@ module dtf_top_regs #(
   always_comb begin
     rec_enable_write = '0;
     rec_sticky_clear = '0;
-    if (reg_write && group_addr == ADDR_REC_ENABLE) begin
-      rec_enable_write[tile] = 1'b1;
-    end
-    if (reg_write && group_addr == ADDR_REC_STICKY) begin
-      rec_sticky_clear[8*tile +: 8] = reg_wdata;
+    for (int t = 0; t < 8; t++) begin
+      if (reg_write && group_addr == ADDR_REC_ENABLE && tile == 3'(t)) begin
+        rec_enable_write[t] = 1'b1;
+      end
+      if (reg_write && group_addr == ADDR_REC_STICKY && tile == 3'(t)) begin
+        rec_sticky_clear[8*t +: 8] = reg_wdata;
+      end
     end
   end
 
@@ -109,8 +111,13 @@ module dtf_top_regs #(
         cap_post_q <= reg_wdata;
       end
 
-      if (reg_write && group_addr == ADDR_CAP_TRIG) begin
-        cap_trig_q[8*tile +: 8] <= reg_wdata;
+      // Each byte has its own enable. A variable part-select here left
+      // unknown bits in the netlist that Yosys writes, and random values
+      // for them then dropped the write in simulations of that netlist.
+      for (int t = 0; t < 8; t++) begin
+        if (reg_write && group_addr == ADDR_CAP_TRIG && tile == 3'(t)) begin
+          cap_trig_q[8*t +: 8] <= reg_wdata;
+        end
       end
     end
   end
