@@ -20,6 +20,7 @@ Timing-driven global placement removed the synthesis buffers and repaired
 the high-fanout configuration, scan enable and reset nets::
 
     [INFO RSZ-0038] Inserted 4616 buffers in 588 nets.
+    [INFO GPL-0041] Total routing overflow: 0.2938
     [INFO GPL-0101]    Iter: 383, overflow: 0.194, keep resizer changes at: 1, HPWL: 160069270
     Design area 5005 um^2 57% utilization.
 

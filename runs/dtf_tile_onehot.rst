@@ -11,9 +11,11 @@ square. Scan flops again added 7% of area at the floorplan::
     [INFO FLW-0902] Replaced 4552 flops with scan flops, enable scan_en.
     Design area 4612 um^2 58% utilization.
 
-With a third fewer cells, global placement took 5.6 minutes instead of 17,
-with less buffering and the same overflow::
+With a fifth fewer cells, global placement took 5.6 minutes instead of 17,
+with less buffering. The routability pass stopped below its target::
 
+    [INFO GPL-0041] Total routing overflow: 1.1629
+    [INFO GPL-0042] Number of overflowed tiles: 29 (0.11%)
     [INFO RSZ-0038] Inserted 3745 buffers in 629 nets.
     [INFO GPL-0101]    Iter: 391, overflow: 0.193, keep resizer changes at: 1, HPWL: 157897142
     Design area 4567 um^2 58% utilization.
@@ -46,9 +48,9 @@ into ``u_ring_stop.out_data[1]``. The match path is not among the worst.
    * - utilization
      - 57%
      - 58%
-   * - global placement overflow
-     - 0.194
-     - 0.193
+   * - routing overflow at placement
+     - 0.29 (9 tiles)
+     - 1.16 (29 tiles)
    * - setup WNS / TNS at SS (ps)
      - +5.0 / 0
      - +11.7 / 0
@@ -64,6 +66,5 @@ into ``u_ring_stop.out_data[1]``. The match path is not among the worst.
 
 Clocks are ideal and wires estimated from placement. Hold is not repaired
 before the tree, and no routing was run, so there is no DRC or congestion
-figure beyond the placer's overflow. The views in ``build/dtf_tile/views``
-were written from this database, one corner a session, and are estimates
-until the tile is routed.
+figure beyond the placer's overflow. The views written from this database
+were replaced by those of the twelve-term run.

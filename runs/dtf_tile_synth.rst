@@ -38,6 +38,9 @@ same register count::
 Each product term costs about 400 cells and 70 um2, mostly its 104
 registers (96 care and value bits and 8 OR-plane bits). At 16 terms the tile is 26% over the plan and well inside the
 ceiling. The same counts on e21a85f were 39,522, 41,263 and 45,735.
+The RTL then fixed PTERMS at 12 in a package shared with the top (commit
+6e89f44), which synthesizes to exactly the 12-term row above: 31,560 cells,
+4,023 um2, 4,136 registers and 32 clock gates.
 
 Synthesis merges the two lane registers that the hub port keeps for its east
 and west outputs, since they load the same value: the netlist has only

@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Synthesis gives 4,280 um2 of cells at PTERMS 16, which needs 7,925 um2 of core at 54%. The nearest square
-# of whole rows is 330 rows of 0.27 um (89.10 um, 53.9%), with a 1.08 um margin for the pins.
-export CORE_AREA = 1.08 1.08 90.18 90.18
-export DIE_AREA = 0 0 91.26 91.26
+# Synthesis gives 4,023 um2 of cells at PTERMS 12, which needs 7,451 um2 of core at 54%. The nearest square
+# of whole rows is 320 rows of 0.27 um (86.40 um, 53.9%), with a 1.08 um margin for the pins.
+export CORE_AREA = 1.08 1.08 87.48 87.48
+export DIE_AREA = 0 0 88.56 88.56
 export FOOTPRINT_TCL = $(TILE_ROOT)/flow/dtf_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/dtf_tile/scan.tcl
 export PDN_TCL = $(TILE_ROOT)/flow/dtf_tile/pdn.tcl
