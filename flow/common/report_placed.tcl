@@ -1,4 +1,3 @@
-# Slack of a placed database with estimated wires, one corner a session as at sign-off.
 foreach lib $env(REPORT_LIBS) { read_liberty $lib }
 read_db $env(REPORT_ODB)
 read_sdc $env(REPORT_SDC)

@@ -1,5 +1,3 @@
-# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-# One SDC a session, since OpenSTA can't drop a mode's constraints.
 set failures {}
 
 foreach lib $env(CHECK_LIBS) { read_liberty $lib }
@@ -52,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 
 # CONSTRAINTS
-# Every object query in the SDC must find something.
+# One SDC a session, since OpenSTA can't drop a mode's constraints. Every object query in it must find something.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::unchecked_$command
   proc ::$command {args} [string map [list COMMAND $command] {

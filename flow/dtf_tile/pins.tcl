@@ -1,6 +1,3 @@
-# Pins on the west and east edges share slots, so that each one faces its partner on the neighbouring tile
-# across the channel (hub_east_out of one tile and hub_west_in of the next, and so on).
-
 set die [[ord::get_db_block] getDieArea]
 set left [ord::dbu_to_microns [$die xMin]]
 set right [ord::dbu_to_microns [$die xMax]]
@@ -30,6 +27,8 @@ proc place_edge {pins layer edge edge_position start step size} {
 }
 
 # SIDE EDGES
+# West and east pins share slots, so that each faces its partner on the neighbouring tile across the channel
+# (hub_east_out of one tile and hub_west_in of the next, and so on).
 set west [bits cond 8]
 set east [lrepeat 8 ""]
 
