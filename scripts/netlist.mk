@@ -1,0 +1,117 @@
+# NETLIST CHECKS
+# Scan shift through every chain, unknowns after reset, the power-down run and
+# flat timing, on each level's final netlist. Sign-off writes the final netlist
+# and parasitics under build/signoff/NAME/OUT. Before that, the netlist is
+# written from the flow's newest database (6_final, else 3_place), and flat
+# timing runs without parasitics and fails on that.
+
+NETLIST_WORK := build/netlist
+SIGNOFF_OUT ?= build/signoff
+NETLIST_TIMEOUT ?= 7200
+
+netlist_odb = $(firstword $(wildcard build/$(1)/results/asap7/$(1)/base/6_final.odb) build/$(1)/results/asap7/$(1)/base/3_place.odb)
+netlist_of = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/OUT/layout/final.v),$(SIGNOFF_OUT)/$(1)/OUT/layout/final.v,$(NETLIST_WORK)/$(1)_$(basename $(notdir $(call netlist_odb,$(1)))).v)
+
+TILE_NETLIST ?= $(call netlist_of,dtf_tile)
+TOP_NETLIST ?= $(call netlist_of,dtf_top)
+
+$(NETLIST_WORK)/dtf_tile_%.v: build/dtf_tile/results/asap7/dtf_tile/base/%.odb
+	mkdir -p $(NETLIST_WORK)
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -exit > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+$(NETLIST_WORK)/dtf_top_%.v: build/dtf_top/results/asap7/dtf_top/base/%.odb
+	mkdir -p $(NETLIST_WORK)
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -exit > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+# A netlist that is missing and has no database to write it from reaches the
+# scripts as a missing file, so that the check fails rather than being skipped.
+netlist_input = $(if $(wildcard $(1))$(findstring $(NETLIST_WORK)/,$(1)),$(1))
+
+.PHONY: netlist-checks netlist-faults scan-shift scan-shift-tile scan-shift-top xprop power-down
+.PHONY: flat-timing flat-timing-slow flat-timing-fast
+netlist-checks: scan-shift xprop power-down flat-timing
+
+# SCAN SHIFT
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: $(call netlist_input,$(TILE_NETLIST))
+	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --top dtf_tile --netlist $(TILE_NETLIST) \
+	  --work $(NETLIST_WORK)/scan_shift_tile
+
+scan-shift-top: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --top dtf_top --netlist $(TOP_NETLIST) \
+	  --tile-netlist $(TILE_NETLIST) --work $(NETLIST_WORK)/scan_shift_top
+
+# UNKNOWNS AFTER RESET
+xprop: $(call netlist_input,$(TOP_NETLIST))
+	timeout $(NETLIST_TIMEOUT) python3 scripts/xprop.py --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/xprop
+
+# POWER-DOWN RUN
+power-down: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	timeout $(NETLIST_TIMEOUT) python3 scripts/power_down.py --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+	  --work $(NETLIST_WORK)/power_down
+
+# FLAT TIMING
+# One corner a session. The tile's SPEF is read once for each copy.
+FLAT_SDC ?= sdc/dtf_top/func.sdc
+flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/OUT/parasitics/$(2).spef)
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call tile_libs,$(2)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
+	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(5) \
+	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(1))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(1))" \
+	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-slow: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(NETLIST_WORK)
+	set -o pipefail; $(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)) \
+	  | tee $(NETLIST_WORK)/flat_timing_slow.log | grep -E "^(PASS|FAIL|corner|no SPEF|setup_|hold_|flat_timing)"
+
+flat-timing-fast: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(NETLIST_WORK)
+	set -o pipefail; $(call flat_timing,fast,BC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)) \
+	  | tee $(NETLIST_WORK)/flat_timing_fast.log | grep -E "^(PASS|FAIL|corner|no SPEF|setup_|hold_|flat_timing)"
+
+# FAULTS
+# Each target plants one fault in a copy under build/netlist/faults and passes
+# only when its check fails on that copy with the expected FAIL line.
+FAULT_WORK := $(NETLIST_WORK)/faults
+
+expect_fail = \
+	if $(1) > $(2).log 2>&1; then cat $(2).log; echo "FAIL $(2): the check passed on the bad copy"; exit 1; fi; \
+	caught=$$(grep -m1 -E "^FAIL $(3)" $(2).log) \
+	  || { cat $(2).log; echo "FAIL $(2): no FAIL $(3)"; exit 1; }; \
+	echo "PASS $(notdir $(2)) caught: $$caught"
+
+.PHONY: scan-shift-faults xprop-faults power-down-faults flat-timing-faults
+netlist-faults: scan-shift-faults xprop-faults power-down-faults flat-timing-faults
+
+scan-shift-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(FAULT_WORK)
+	python3 scripts/scan_shift_faults.py $(TILE_NETLIST) $(TOP_NETLIST) $(FAULT_WORK)
+	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_tile --netlist $(FAULT_WORK)/tile_scan_enable.v \
+	  --work $(FAULT_WORK)/tile_scan_enable,$(FAULT_WORK)/tile_scan_enable,chain_)
+	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_top --netlist $(FAULT_WORK)/top_broken_chain.v \
+	  --tile-netlist $(TILE_NETLIST) --work $(FAULT_WORK)/top_broken_chain,$(FAULT_WORK)/top_broken_chain,trace_chain_)
+	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_tile --netlist $(FAULT_WORK)/tile_missing.v \
+	  --work $(FAULT_WORK)/tile_missing,$(FAULT_WORK)/tile_missing,inputs)
+
+xprop-faults: $(call netlist_input,$(TOP_NETLIST))
+	mkdir -p $(FAULT_WORK)
+	python3 scripts/xprop_faults.py $(TOP_NETLIST) $(FAULT_WORK)/top_flush_open.v
+	@$(call expect_fail,python3 scripts/xprop.py --netlist $(FAULT_WORK)/top_flush_open.v \
+	  --work $(FAULT_WORK)/xprop_flush_open,$(FAULT_WORK)/xprop_flush_open,flush_req)
+
+power-down-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(FAULT_WORK)
+	python3 scripts/power_down_faults.py $(TILE_NETLIST) $(FAULT_WORK)/tile_config_open.v
+	@$(call expect_fail,python3 scripts/power_down.py --netlist $(TOP_NETLIST) --tile-netlist $(FAULT_WORK)/tile_config_open.v \
+	  --work $(FAULT_WORK)/power_down_config_open,$(FAULT_WORK)/power_down_config_open,(signature|tile_outputs))
+
+# A 300 ps fab_clk cannot be met, and a netlist without its SPEF leaves every
+# net unannotated.
+flat-timing-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(FAULT_WORK)
+	sed 's/^set fab_period .*/set fab_period 300/' $(FLAT_SDC) > $(FAULT_WORK)/func_300ps.sdc
+	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FAULT_WORK)/func_300ps.sdc),$(FAULT_WORK)/flat_timing_300ps,setup_slow)
+	@$(call expect_fail,FLAT_TOP_SPEF=$(FAULT_WORK)/missing.spef $(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)),$(FAULT_WORK)/flat_timing_no_spef,inputs)
