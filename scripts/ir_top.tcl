@@ -2,7 +2,8 @@
 # The solver crashes where it reads Liberty itself, so a first session
 # writes each instance's power at the typical corner, as signoff's ir check
 # uses, and a second one solves the grid from that list alone.
-set powers [file join [file dirname $::env(BUMP_MAP)] ir_instances.tsv]
+set out_dir $::env(IR_OUT)
+set powers $out_dir/ir_instances.tsv
 if {![info exists ::env(IR_SOLVE)]} {
   set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   foreach lib [glob $kit/asap7sc7p5t_*_TT_nldm_*.lib*] { read_liberty $lib }
@@ -88,7 +89,6 @@ proc add_sources {net points} {
 }
 
 # DROP
-set out_dir [file dirname $::env(BUMP_MAP)]
 foreach net {VDD_TRIG VDD VSS} {
   add_sources $net [dict get $points $net]
   set file $out_dir/ir_$net.csv

@@ -114,4 +114,50 @@ from = ["u_ring_node.u_request_fifo.memory*", "u_ring_node.u_answer_fifo.memory*
 reason = "FIFO words, read only after the write pointer that announced them has crossed"
 
 # POWER
+# The bump map of flow/dtf_top/bump_map.tsv, which scripts/bump_map.tcl
+# writes: three points on each bump's own M9 strap, within its 16 um pad.
 [power]
+sources.VDD = [
+  ["M9", 28.540, 21.11], ["M9", 28.540, 27.11], ["M9", 28.540, 33.11],
+  ["M9", 78.540, 71.11], ["M9", 78.540, 77.11], ["M9", 78.540, 83.11],
+  ["M9", 128.540, 21.11], ["M9", 128.540, 27.11], ["M9", 128.540, 33.11],
+  ["M9", 228.540, 71.11], ["M9", 228.540, 77.11], ["M9", 228.540, 83.11],
+  ["M9", 628.540, 71.11], ["M9", 628.540, 77.11], ["M9", 628.540, 83.11],
+]
+sources.VDD_TRIG = [
+  ["M9", 168.540, 71.11], ["M9", 168.540, 77.11], ["M9", 168.540, 83.11],
+  ["M9", 218.540, 21.11], ["M9", 218.540, 27.11], ["M9", 218.540, 33.11],
+  ["M9", 268.540, 71.11], ["M9", 268.540, 77.11], ["M9", 268.540, 83.11],
+  ["M9", 318.540, 21.11], ["M9", 318.540, 27.11], ["M9", 318.540, 33.11],
+  ["M9", 368.540, 71.11], ["M9", 368.540, 77.11], ["M9", 368.540, 83.11],
+  ["M9", 418.540, 21.11], ["M9", 418.540, 27.11], ["M9", 418.540, 33.11],
+  ["M9", 468.540, 71.11], ["M9", 468.540, 77.11], ["M9", 468.540, 83.11],
+  ["M9", 518.540, 21.11], ["M9", 518.540, 27.11], ["M9", 518.540, 33.11],
+  ["M9", 568.540, 71.11], ["M9", 568.540, 77.11], ["M9", 568.540, 83.11],
+  ["M9", 618.540, 21.11], ["M9", 618.540, 27.11], ["M9", 618.540, 33.11],
+  ["M9", 668.540, 71.11], ["M9", 668.540, 77.11], ["M9", 668.540, 83.11],
+  ["M9", 718.540, 21.11], ["M9", 718.540, 27.11], ["M9", 718.540, 33.11],
+  ["M9", 768.540, 71.11], ["M9", 768.540, 77.11], ["M9", 768.540, 83.11],
+  ["M9", 818.540, 21.11], ["M9", 818.540, 27.11], ["M9", 818.540, 33.11],
+  ["M9", 868.540, 71.11], ["M9", 868.540, 77.11], ["M9", 868.540, 83.11],
+  ["M9", 918.540, 21.11], ["M9", 918.540, 27.11], ["M9", 918.540, 33.11],
+]
+sources.VSS = [
+  ["M9", 23.540, 71.11], ["M9", 23.540, 77.11], ["M9", 23.540, 83.11],
+  ["M9", 73.540, 21.11], ["M9", 73.540, 27.11], ["M9", 73.540, 33.11],
+  ["M9", 123.540, 71.11], ["M9", 123.540, 77.11], ["M9", 123.540, 83.11],
+  ["M9", 173.540, 21.11], ["M9", 173.540, 27.11], ["M9", 173.540, 33.11],
+  ["M9", 273.540, 21.11], ["M9", 273.540, 27.11], ["M9", 273.540, 33.11],
+  ["M9", 323.540, 71.11], ["M9", 323.540, 77.11], ["M9", 323.540, 83.11],
+  ["M9", 373.540, 21.11], ["M9", 373.540, 27.11], ["M9", 373.540, 33.11],
+  ["M9", 423.540, 71.11], ["M9", 423.540, 77.11], ["M9", 423.540, 83.11],
+  ["M9", 473.540, 21.11], ["M9", 473.540, 27.11], ["M9", 473.540, 33.11],
+  ["M9", 523.540, 71.11], ["M9", 523.540, 77.11], ["M9", 523.540, 83.11],
+  ["M9", 573.540, 21.11], ["M9", 573.540, 27.11], ["M9", 573.540, 33.11],
+  ["M9", 673.540, 21.11], ["M9", 673.540, 27.11], ["M9", 673.540, 33.11],
+  ["M9", 723.540, 71.11], ["M9", 723.540, 77.11], ["M9", 723.540, 83.11],
+  ["M9", 773.540, 21.11], ["M9", 773.540, 27.11], ["M9", 773.540, 33.11],
+  ["M9", 823.540, 71.11], ["M9", 823.540, 77.11], ["M9", 823.540, 83.11],
+  ["M9", 873.540, 21.11], ["M9", 873.540, 27.11], ["M9", 873.540, 33.11],
+  ["M9", 923.540, 71.11], ["M9", 923.540, 77.11], ["M9", 923.540, 83.11],
+]

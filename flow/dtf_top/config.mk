@@ -8,8 +8,9 @@ export DESIGN_NICKNAME = dtf_top
 # SOURCES
 # The tile is a hard macro here, so its own modules stay out of synthesis.
 # The package and the clock gate wrapper are shared.
-TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_ROOT)/design.json"))["files"]; tile = set(json.load(open("$(TOP_ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_pkg.sv", "rtl/dtf_clock_gate.sv"}; print(" ".join(f for f in top if f not in tile))')
-export VERILOG_FILES ?= $(addprefix $(TOP_ROOT)/,$(TOP_FILES))
+TOP_RTL_ROOT ?= $(TOP_ROOT)
+TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_RTL_ROOT)/design.json"))["files"]; tile = set(json.load(open("$(TOP_RTL_ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_pkg.sv", "rtl/dtf_clock_gate.sv"}; print(" ".join(f for f in top if f not in tile))')
+export VERILOG_FILES ?= $(addprefix $(TOP_RTL_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export TOP_SCAN_EN_FREE = 1

@@ -1,5 +1,3 @@
-# PNG of a placed top from the boxes that picture.tcl writes:
-# python3 picture.py BOXES OUT.png WIDTH
 import sys
 
 import klayout.db as db

@@ -1,4 +1,3 @@
-# Instance boxes of a database for picture.py: kind, x0, y0, x1, y1 in um.
 read_db $::env(PICTURE_ODB)
 set out [open $::env(PICTURE_BOXES) w]
 set die [[ord::get_db_block] getDieArea]
