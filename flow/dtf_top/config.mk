@@ -13,6 +13,8 @@ TOP_FILES := $(shell python3 -c 'import json; top = json.load(open("$(TOP_RTL_RO
 export VERILOG_FILES ?= $(addprefix $(TOP_RTL_ROOT)/,$(TOP_FILES))
 export SDC_FILE = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export SYNTH_HDL_FRONTEND = slang
+# func.sdc leaves scan_en free in the flow, so that hold repair sees the
+# shift paths too.
 export TOP_SCAN_EN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 # The platform maps adders to ripple chains of half adders, which left the
