@@ -14,6 +14,7 @@
     "rtl/dtf_tile.sv",
     "rtl/dtf_async_fifo.sv",
     "rtl/dtf_ring_node.sv",
+    "rtl/dtf_control_pipe.sv",
     "rtl/dtf_hub_link.sv",
     "rtl/dtf_clamp.sv",
     "rtl/dtf_cond_pipe.sv",

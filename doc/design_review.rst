@@ -162,3 +162,30 @@ Each was settled in the specification and has a directed check.
        fall of good without a request isolates at once and needs a full
        power-up.
      - bench run ``test=power`` (stale good, good falling)
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - The isolation, bypass and tile reset registers of the sequencer and
+       the top's reset synchronizer sit at the west end and drove 1,232
+       clamp gates and every strip register up to 1 mm away in one cycle.
+       The placed top missed setup by 1,236 ps on these nets alone.
+     - serious
+     - The controls and the reset pass one register stage per tile
+       position (``dtf_control_pipe``). Every control takes the same path,
+       so each position sees the power steps in order, and the sequencer
+       waits 8 cycles for the spread before ending the quiesce and before
+       dropping ``trig_pwr_req``. A power fault closes the clamps of tile t
+       t+1 cycles after the sequencer does.
+     - top placement timing (``runs/dtf_top_place.rst``), bench runs
+       ``test=power`` and ``test=resets``

@@ -111,6 +111,9 @@ Top units
    * - power-state sequencer
      - ``dtf_power_seq``
      - regulator handshake, tile clock gates, tile reset, clamps, ring bypass
+   * - control pipeline
+     - ``dtf_control_pipe``
+     - one stage per tile position for the sequencer's controls and the top's reset
    * - wrappers
      - ``dtf_sync``, ``dtf_clock_gate``
      - the only places where synchronizer flops and ICG cells appear

@@ -1,7 +1,7 @@
 // Eastbound and westbound hub links along the tile row.
 module dtf_hub_link (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic [1:0]       channel_rst_n,   // channels 2|3 and 5|6
   // Tile 7 has no tile to its east, so its eastbound drive ends here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0][31:0] east_out,   // hub_east_out of each tile, clamped
@@ -72,15 +72,21 @@ module dtf_hub_link (
   // LINK REGISTERS
   // They stand in the channels between tiles 2 and 3 and between 5 and 6.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!channel_rst_n[0]) begin
       east_stage_2_3_q <= '0;
-      east_stage_5_6_q <= '0;
       west_stage_2_3_q <= '0;
-      west_stage_5_6_q <= '0;
     end else begin
       east_stage_2_3_q <= east_after[2];
-      east_stage_5_6_q <= east_after[5];
       west_stage_2_3_q <= west_after[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!channel_rst_n[1]) begin
+      east_stage_5_6_q <= '0;
+      west_stage_5_6_q <= '0;
+    end else begin
+      east_stage_5_6_q <= east_after[5];
       west_stage_5_6_q <= west_after[6];
     end
   end

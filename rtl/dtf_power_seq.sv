@@ -1,5 +1,7 @@
 // Power-state sequencer of the switched tile rail VDD_TRIG.
-module dtf_power_seq (
+module dtf_power_seq #(
+  parameter int POSITIONS = 8      // stages of the control pipeline along the strip
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -7,7 +9,7 @@ module dtf_power_seq (
   input  logic trig_pwr_good,      // asynchronous, from the regulator
   input  logic ring_idle,          // ring node has no frame in flight
   output logic trig_pwr_req,
-  output logic tile_isolate,       // 1 closes the clamps
+  output logic tile_isolate,       // 1 closes the clamps, gated by scan mode after the pipeline
   output logic ring_bypass,        // 1 routes the ring around every tile
   output logic tile_clock_enable,
   output logic tile_rst_n,
@@ -25,15 +27,20 @@ module dtf_power_seq (
     TILE_RESET,
     TILE_SETTLE,
     QUIESCE_UP,
+    JOIN,
     ON,
     QUIESCE_DOWN,
-    RESET_DOWN
+    RESET_DOWN,
+    CLOCK_DOWN
   } state_t;
 
   localparam logic [4:0] RESET_CYCLES   = 5'd15;   // count of 16 tile clock edges
   localparam logic [4:0] SETTLE_CYCLES  = 5'd3;
   localparam logic [4:0] QUIESCE_CYCLES = 5'd31;   // 32 idle cycles, above the 29-cycle ring transit
-  localparam logic [4:0] DOWN_CYCLES    = 5'd3;
+  // Each control reaches tile position t after t+1 pipeline stages, so a
+  // step that must follow another at every position waits for the spread.
+  localparam logic [4:0] SPREAD_CYCLES  = 5'(POSITIONS);
+  localparam logic [4:0] DOWN_CYCLES    = 5'd3 + SPREAD_CYCLES;
 
   state_t     state_q;
   logic [4:0] count_q;
@@ -141,6 +148,21 @@ module dtf_power_seq (
           end else if (count_q == '0) begin
             bypass_q  <= 1'b0;
             iso_q     <= 1'b0;
+            count_q   <= SPREAD_CYCLES;
+            state_q   <= JOIN;
+          end else begin
+            count_q <= count_q - 5'd1;
+          end
+        end
+
+        // The ring stays quiet until the bypass has moved at every position.
+        JOIN: begin
+          if (power_lost) begin
+            fault_q   <= pwr_on;
+            iso_q     <= 1'b1;
+            count_q   <= QUIESCE_CYCLES;
+            state_q   <= QUIESCE_DOWN;
+          end else if (count_q == '0) begin
             quiesce_q <= 1'b0;
             state_q   <= ON;
           end else begin
@@ -171,7 +193,6 @@ module dtf_power_seq (
           end else if (count_q == '0) begin
             iso_q        <= 1'b1;
             bypass_q     <= 1'b1;
-            quiesce_q    <= 1'b0;
             tile_rst_n_q <= 1'b0;
             count_q      <= DOWN_CYCLES;
             state_q      <= RESET_DOWN;
@@ -183,8 +204,19 @@ module dtf_power_seq (
         RESET_DOWN: begin
           if (count_q == '0) begin
             clock_enable_q <= 1'b0;
-            req_q          <= 1'b0;
-            state_q        <= OFF;
+            count_q        <= SPREAD_CYCLES;
+            state_q        <= CLOCK_DOWN;
+          end else begin
+            count_q <= count_q - 5'd1;
+          end
+        end
+
+        // The request falls only once every tile clock has stopped.
+        CLOCK_DOWN: begin
+          if (count_q == '0) begin
+            req_q     <= 1'b0;
+            quiesce_q <= 1'b0;
+            state_q   <= OFF;
           end else begin
             count_q <= count_q - 5'd1;
           end
@@ -198,10 +230,10 @@ module dtf_power_seq (
   end
 
   // OUTPUTS
-  // Scan shifts through the isolation and request registers, so scan mode
-  // holds the clamps open and the request on.
+  // Scan shifts through the request register, so scan mode holds the
+  // request on. The clamps are opened at the end of the control pipeline.
   assign trig_pwr_req      = req_q || scan_mode;
-  assign tile_isolate      = iso_q && !scan_mode;
+  assign tile_isolate      = iso_q;
   assign ring_bypass       = bypass_q;
   assign tile_clock_enable = clock_enable_q;
   assign tile_rst_n        = tile_rst_n_q;

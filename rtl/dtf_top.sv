@@ -82,6 +82,31 @@ module dtf_top (
     .fault             (pwr_fault)
   );
 
+  // CONTROL PIPELINE
+  // The sequencer and the reset synchronizer sit at the west end, up to a
+  // millimetre from the last tile, so their controls reach each position
+  // through one register stage per position.
+  logic [7:0] position_rst_n;
+  logic [7:0] position_isolate;
+  logic [7:0] position_bypass;
+  logic [7:0] position_clock_enable;
+  logic [7:0] position_tile_rst_n;
+
+  dtf_control_pipe u_control_pipe (
+    .clk                   (fab_clk),
+    .rst_n                 (fab_rst_sync_n),
+    .tile_isolate          (tile_isolate),
+    .ring_bypass           (ring_bypass),
+    .tile_clock_enable     (tile_clock_enable),
+    .tile_rst_n            (tile_rst_n),
+    .scan_mode             (scan_mode),
+    .position_rst_n        (position_rst_n),
+    .position_isolate      (position_isolate),
+    .position_bypass       (position_bypass),
+    .position_clock_enable (position_clock_enable),
+    .position_tile_rst_n   (position_tile_rst_n)
+  );
+
   // TILE SIGNALS
   logic [7:0]       tile_clk;
   logic [7:0][7:0]  tile_cond;
@@ -117,7 +142,7 @@ module dtf_top (
   for (genvar t = 0; t < 8; t++) begin : gen_position
     dtf_clock_gate u_clock_gate (
       .clk         (fab_clk),
-      .enable      (tile_clock_enable),
+      .enable      (position_clock_enable[t]),
       .test_enable (scan_en),
       .gated_clk   (tile_clk[t])
     );
@@ -125,7 +150,7 @@ module dtf_top (
     dtf_clamp #(
       .WIDTH (CLAMP_WIDTH)
     ) u_clamp (
-      .isolate      (tile_isolate),
+      .isolate      (position_isolate[t]),
       .tile_bits    ({tile_cond[t], tile_hub_west_out[t], tile_hub_west_en[t],
                       tile_hub_east_out[t], tile_hub_east_en[t], tile_ring_out_valid[t],
                       tile_ring_out_frame[t], tile_ring_out_data[t], tile_scan_out[t]}),
@@ -150,7 +175,7 @@ module dtf_top (
   // MATCH TILES
   dtf_tile u_tile_0 (
     .fab_clk        (tile_clk[0]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[0]),
     .core_tap       (core_tap[63:0]),
     .uncore_tap     (uncore_tap[63:0]),
     .hub_west_in    (hub_west_in[0]),
@@ -174,7 +199,7 @@ module dtf_top (
 
   dtf_tile u_tile_1 (
     .fab_clk        (tile_clk[1]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[1]),
     .core_tap       (core_tap[127:64]),
     .uncore_tap     (uncore_tap[127:64]),
     .hub_west_in    (hub_west_in[1]),
@@ -198,7 +223,7 @@ module dtf_top (
 
   dtf_tile u_tile_2 (
     .fab_clk        (tile_clk[2]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[2]),
     .core_tap       (core_tap[191:128]),
     .uncore_tap     (uncore_tap[191:128]),
     .hub_west_in    (hub_west_in[2]),
@@ -222,7 +247,7 @@ module dtf_top (
 
   dtf_tile u_tile_3 (
     .fab_clk        (tile_clk[3]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[3]),
     .core_tap       (core_tap[255:192]),
     .uncore_tap     (uncore_tap[255:192]),
     .hub_west_in    (hub_west_in[3]),
@@ -246,7 +271,7 @@ module dtf_top (
 
   dtf_tile u_tile_4 (
     .fab_clk        (tile_clk[4]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[4]),
     .core_tap       (core_tap[319:256]),
     .uncore_tap     (uncore_tap[319:256]),
     .hub_west_in    (hub_west_in[4]),
@@ -270,7 +295,7 @@ module dtf_top (
 
   dtf_tile u_tile_5 (
     .fab_clk        (tile_clk[5]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[5]),
     .core_tap       (core_tap[383:320]),
     .uncore_tap     (uncore_tap[383:320]),
     .hub_west_in    (hub_west_in[5]),
@@ -294,7 +319,7 @@ module dtf_top (
 
   dtf_tile u_tile_6 (
     .fab_clk        (tile_clk[6]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[6]),
     .core_tap       (core_tap[447:384]),
     .uncore_tap     (uncore_tap[447:384]),
     .hub_west_in    (hub_west_in[6]),
@@ -318,7 +343,7 @@ module dtf_top (
 
   dtf_tile u_tile_7 (
     .fab_clk        (tile_clk[7]),
-    .tile_rst_n     (tile_rst_n),
+    .tile_rst_n     (position_tile_rst_n[7]),
     .core_tap       (core_tap[511:448]),
     .uncore_tap     (uncore_tap[511:448]),
     .hub_west_in    (hub_west_in[7]),
@@ -370,19 +395,21 @@ module dtf_top (
     assign bypass_data[t] = bypass_unit(ring_in_valid[t], ring_in_frame[t], ring_in_data[t]);
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (!fab_rst_sync_n) begin
-      position_valid_q <= '0;
-      position_frame_q <= '0;
-      position_data_q  <= '0;
-    end else if (ring_bypass) begin
-      position_valid_q <= ring_in_valid;
-      position_frame_q <= ring_in_frame;
-      position_data_q  <= bypass_data;
-    end else begin
-      position_valid_q <= ring_out_valid;
-      position_frame_q <= ring_out_frame;
-      position_data_q  <= ring_out_data;
+  for (genvar t = 0; t < 8; t++) begin : gen_ring_position
+    always_ff @(posedge fab_clk) begin
+      if (!position_rst_n[t]) begin
+        position_valid_q[t] <= 1'b0;
+        position_frame_q[t] <= 1'b0;
+        position_data_q[t]  <= '0;
+      end else if (position_bypass[t]) begin
+        position_valid_q[t] <= ring_in_valid[t];
+        position_frame_q[t] <= ring_in_frame[t];
+        position_data_q[t]  <= bypass_data[t];
+      end else begin
+        position_valid_q[t] <= ring_out_valid[t];
+        position_frame_q[t] <= ring_out_frame[t];
+        position_data_q[t]  <= ring_out_data[t];
+      end
     end
   end
 
@@ -391,15 +418,29 @@ module dtf_top (
   logic [1:0]      return_frame_q;
   logic [1:0][7:0] return_data_q;
 
+  // The first return stage lies east of the strip's middle and takes the
+  // reset of position 5; the second, nearer the west end, that of position 2.
   always_ff @(posedge fab_clk) begin
-    if (!fab_rst_sync_n) begin
-      return_valid_q <= '0;
-      return_frame_q <= '0;
-      return_data_q  <= '0;
+    if (!position_rst_n[5]) begin
+      return_valid_q[0] <= 1'b0;
+      return_frame_q[0] <= 1'b0;
+      return_data_q[0]  <= '0;
     end else begin
-      return_valid_q <= {return_valid_q[0], position_valid_q[7]};
-      return_frame_q <= {return_frame_q[0], position_frame_q[7]};
-      return_data_q  <= {return_data_q[0], position_data_q[7]};
+      return_valid_q[0] <= position_valid_q[7];
+      return_frame_q[0] <= position_frame_q[7];
+      return_data_q[0]  <= position_data_q[7];
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!position_rst_n[2]) begin
+      return_valid_q[1] <= 1'b0;
+      return_frame_q[1] <= 1'b0;
+      return_data_q[1]  <= '0;
+    end else begin
+      return_valid_q[1] <= return_valid_q[0];
+      return_frame_q[1] <= return_frame_q[0];
+      return_data_q[1]  <= return_data_q[0];
     end
   end
 
@@ -436,25 +477,26 @@ module dtf_top (
   logic [31:0] link_west_end;
 
   dtf_hub_link u_hub_link (
-    .clk      (fab_clk),
-    .rst_n    (fab_rst_sync_n),
-    .east_out (hub_east_out),
-    .east_en  (hub_east_en),
-    .west_out (hub_west_out),
-    .west_en  (hub_west_en),
-    .west_in  (hub_west_in),
-    .east_in  (hub_east_in),
-    .west_end (link_west_end)
+    .clk            (fab_clk),
+    .channel_rst_n  ({position_rst_n[5], position_rst_n[2]}),
+    .east_out       (hub_east_out),
+    .east_en        (hub_east_en),
+    .west_out       (hub_west_out),
+    .west_en        (hub_west_en),
+    .west_in        (hub_west_in),
+    .east_in        (hub_east_in),
+    .west_end       (link_west_end)
   );
 
   // CONDITION TRANSPORT
   logic [63:0] cond_west;
 
   dtf_cond_pipe u_cond_pipe (
-    .clk        (fab_clk),
-    .rst_n      (fab_rst_sync_n),
-    .cond_tiles (cond_clamped),
-    .cond_west  (cond_west)
+    .clk            (fab_clk),
+    .rst_n          (fab_rst_sync_n),
+    .position_rst_n (position_rst_n),
+    .cond_tiles     (cond_clamped),
+    .cond_west      (cond_west)
   );
 
   // RECOVERY
