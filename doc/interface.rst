@@ -714,14 +714,14 @@ cycles, and drop ``trig_pwr_req`` and the quiesce.
 
 The sequencer sits at the west end, so its clamp, bypass, tile clock and
 tile reset controls, and the top's reset, pass one register stage per tile
-position on their way east. A control reaches tile position t t+1 cycles
-after it leaves the sequencer, every control takes the same path, and so
-each position sees the steps in the order above. The 8-cycle waits cover
+position on their way east. A control reaches tile position t in the
+(t+1)-th cycle after it leaves the sequencer. Every control takes the same
+path, so each position sees the steps in the order above. The 8-cycle waits cover
 that spread.
 
 If ``trig_pwr_good`` falls while the tiles are up or coming up and ``ON`` is
-still set, the sequencer closes the clamps in the next cycle, so the clamps of
-tile t close t+1 cycles later (the third to tenth cycle after the fall reaches
+still set, the sequencer closes the clamps in the next cycle, and the clamps of
+tile t close t+1 cycles after that (the third to tenth cycle after the fall reaches
 the synchronizer's output). ``PWR_STATUS.FAULT`` is set, and the power-down
 steps follow. ``ON`` is cleared, so software must request
 the tiles again, which repeats the full power-up with tile reset.
@@ -745,7 +745,7 @@ their own domain. Every register has a synchronous reset.
    * - Event
      - Outcome
    * - ``fab_rst_n`` alone
-     - all ``fab_clk`` logic resets, the registers beside tile t t+1 cycles after the west end: tiles powered down at once (clamps closed, bypass in, tile reset, ``trig_pwr_req`` 0), recovery, capture and BIST idle, ``cap_valid`` 0, ``flush_req`` 0, configuration lost. The ``ring_clk`` side keeps passing frames with D cycles of delay and answers the fabric's frames as not accepted.
+     - all ``fab_clk`` logic resets (the registers beside tile t in the (t+1)-th cycle after the west end): tiles powered down at once (clamps closed, bypass in, tile reset, ``trig_pwr_req`` 0), recovery, capture and BIST idle, ``cap_valid`` 0, ``flush_req`` 0, configuration lost. The ``ring_clk`` side keeps passing frames with D cycles of delay and answers the fabric's frames as not accepted.
    * - ``ring_rst_n`` alone
      - the ring node's ``ring_clk`` side resets. Frames inside its delay line are lost (a frame that had started to leave is cut short), ``ring_tx_frame`` is 0, and arriving bytes are dropped. After the reset the node passes nothing until ``ring_rx_frame`` has been low for a cycle. ``fab_clk`` logic, tile configuration and capture keep running. Frames inside the internal ring complete, and their answers are dropped.
    * - either reset, FIFOs

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something, newest last within each level.
+WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) in the
+functional mode with 5% derates and 35 ps of uncertainty. Hold is the worst
+at the fast corner. Overflow is the router's, or the placer's estimate before
+global routing. The record of each run is the file of the same name.
+
+Tile (``dtf_tile``)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``dtf_tile_first``
+     - e21a85f, 16 terms
+     - detailed placement
+     - +5.0
+     - 0
+     - +3.0, ideal clocks
+     - 0.29 in 9 tiles, placer estimate
+     - not routed
+     - 5,005 um2, 96.2 um die, 57%
+   * - ``dtf_tile_onehot``
+     - b345b1d, 16 terms
+     - detailed placement
+     - +11.7
+     - 0
+     - +3.0, ideal clocks
+     - 1.16 in 29 tiles, placer estimate
+     - not routed
+     - 4,567 um2, 91.26 um die, 58%
+   * - ``dtf_tile_pterms12``
+     - 6e89f44, 12 terms
+     - detailed placement
+     - +7.9
+     - 0
+     - +3.0, ideal clocks
+     - 1.44 in 36 tiles, placer estimate
+     - not routed
+     - 4,284 um2, 88.56 um die, 57%
+   * - ``dtf_tile_early``
+     - 6e89f44
+     - early sign-off on the placed tile
+     - PARTIAL, 5 of 5 checks pass
+     -
+     -
+     -
+     -
+     -
+   * - ``dtf_tile_ci``
+     - 6e89f44
+     - global placement and setup checks
+     - pass in ``func``, ``tiles_off`` and ``shift``
+     -
+     -
+     -
+     -
+     -
+
+Top (``dtf_top``)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
