@@ -75,6 +75,9 @@ module dtf_tb;
     real period;
     period = 1.176;
     void'($value$plusargs("period_ns=%f", period));
+    // Runs bound by ring frames may ask for a slower fab_clk, within the 2 ns
+    // for which the ring delay D holds, to spend fewer cycles per frame.
+    void'($value$plusargs("fab_period_ns=%f", period));
     fab_half = period / 2.0;
     forever #(fab_half) fab_clk = ~fab_clk;
   end
@@ -118,6 +121,7 @@ module dtf_tb;
   bit          tap_script_first;
   longint      tap_script_edge;
   bit          taps_random;
+  bit          taps_sparse;         // random taps high one cycle in eight
   bit [1023:0] random_mask;
   int          ready_percent = 100;
   bit          ready_hold;
@@ -213,7 +217,7 @@ module dtf_tb;
       next_taps = tap_script.pop_front();
     end else if (taps_random) begin
       for (int i = 0; i < 32; i++)
-        next_taps[32*i +: 32] = $urandom;
+        next_taps[32*i +: 32] = taps_sparse ? $urandom & $urandom & $urandom : $urandom;
       next_taps = (next_taps & random_mask) | (tap_rest & ~random_mask);
     end else begin
       next_taps = tap_rest;
@@ -1339,6 +1343,7 @@ module dtf_tb;
   // so that a stuck bit or a load enable that hits a neighbour shows.
   task automatic test_registers();
     int addresses[$];
+    int inverted[$];
     power_up();
     tile_addresses(addresses);
     note($sformatf("%0d registers in each tile", addresses.size()));
@@ -1353,6 +1358,33 @@ module dtf_tb;
     for (int t = 0; t < TILES; t++)
       foreach (addresses[n])
         void'(host.post(t + 1, addresses[n], 1'b0, 8'd0));
+    for (int t = 0; t < TILES; t++) begin
+      void'(host.post(0, REC_ENABLE + t, 1'b0, 8'd0));
+      void'(host.post(0, CAP_TRIG + t, 1'b0, 8'd0));
+    end
+    void'(host.post(0, CAP_POST, 1'b0, 8'd0));
+    drain();
+
+    // The data path sweep drives the delay and select bits both ways, so only
+    // the other registers are inverted. The second pass runs from the last
+    // address down, so a register whose bank gets an even number of writes
+    // after it in one pass gets an odd number in the other.
+    note("terms, OR plane, sequencers, hub lanes and top registers again with every bit inverted, last address first");
+    inverted.delete();
+    foreach (addresses[n])
+      if (addresses[n] >= CARE_BASE)
+        inverted.push_front(addresses[n]);
+    for (int t = 0; t < TILES; t++)
+      foreach (inverted[n])
+        post_tile(t, inverted[n], ~model.read_tile(t, inverted[n]));
+    for (int t = 0; t < TILES; t++) begin
+      post_top(REC_ENABLE + t, ~model.read_top(REC_ENABLE + t));
+      post_top(CAP_TRIG + t, ~model.read_top(CAP_TRIG + t));
+    end
+    post_top(CAP_POST, ~model.read_top(CAP_POST));
+    for (int t = 0; t < TILES; t++)
+      foreach (inverted[n])
+        void'(host.post(t + 1, inverted[n], 1'b0, 8'd0));
     for (int t = 0; t < TILES; t++) begin
       void'(host.post(0, REC_ENABLE + t, 1'b0, 8'd0));
       void'(host.post(0, CAP_TRIG + t, 1'b0, 8'd0));
@@ -2073,6 +2105,7 @@ module dtf_tb;
 
   task automatic test_sequencer();
     longint origin;
+    int     count;
 
     power_up();
     note("tile 5: a is core tap 1 (term 0), b is core tap 2 (term 1); each sequencer gets a and b");
@@ -2151,7 +2184,150 @@ module dtf_tb;
     taps_random = 1'b1;
     wait_fab(1500);
     taps_random = 1'b0;
+
+    note("every tile as tile 5, each sequencer in each mode in turn, read through the capture");
+    for (int t = 0; t < TILES; t++) begin
+      if (t == 5)
+        continue;
+      post_tile(t, XSEL_BASE + 0, 8'd1);
+      post_tile(t, XSEL_BASE + 1, 8'd2);
+      post_tile(t, CARE_BASE, 8'h01);
+      post_tile(t, VALUE_BASE, 8'h01);
+      post_tile(t, CARE_BASE + 16, 8'h02);
+      post_tile(t, VALUE_BASE + 16, 8'h02);
+      for (int s = 0; s < 4; s++) begin
+        post_tile(t, ORPLANE_BASE + 4 * (2 * s), 8'h01);
+        post_tile(t, ORPLANE_BASE + 4 * (2 * s + 1), 8'h02);
+      end
+    end
+    for (int t = 0; t < TILES; t++) begin
+      random_mask[tap_index(t, 1)] = 1'b1;
+      random_mask[tap_index(t, 2)] = 1'b1;
+    end
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int t = 0; t < TILES; t++)
+        for (int s = 0; s < 4; s++) begin
+          post_tile(t, SEQ_CTRL + 4 * s, 8'((t + s + turn) % 4));
+          post_tile(t, SEQ_WINDOW + 4 * s, 8'($urandom_range(1, 12)));
+          post_tile(t, SEQ_RETRY + 4 * s, 8'($urandom_range(1, 12)));
+        end
+      drain();
+      taps_random = 1'b1;
+      top_write(CAP_CTRL, ARM);
+      wait_fab(300);
+      top_write(CAP_CTRL, ABORT);
+      taps_random = 1'b0;
+      read_out(count);
+      void'(compare_entries($sformatf("sequencer modes, turn %0d", turn)));
+    end
     random_mask = '1;
+  endtask
+
+  // DATA PATH SWEEP
+  // Each condition is a term that is true while its six match inputs are all
+  // 0. Taps are high one cycle in eight, so a wrong input bit shows in about
+  // half of the cycles in which it differs. Ten crossbar settings give every
+  // input every source group. A source takes delay 7 when it is first
+  // selected, which passes through every stage, and other delays after that.
+  int delay_turn[TILES][SOURCES];
+
+  function automatic int sweep_source(int t, int m, int c);
+    return 16 * ((m + c + t) % 10) + (m + 7 * c + 3 * t + m / 10) % 16;
+  endfunction
+
+  function automatic int sweep_lane_tap(int t, int l, int c);
+    return 16 * ((l + c + t) % 8) + (l + 5 * c + 3 * t) % 16;
+  endfunction
+
+  // Tile 0 drives the west end, where the link bits show its lanes. Tile t
+  // is seen by tile t - 1, and tile 6 by tile 7 as well.
+  function automatic bit lane_watched(int t, int l, int c);
+    if (t == 0)
+      return 1'b1;
+    for (int m = 0; m < INPUTS; m++) begin
+      if (sweep_source(t - 1, m, c) == SOURCES - LANES + l)
+        return 1'b1;
+      if (t == TILES - 2 && sweep_source(TILES - 1, m, c) == SOURCES - LANES + l)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Condition k of every tile follows term first + k, which cares the inputs
+  // m = k + shift (mod 8) with value 0.
+  function automatic void load_nor_terms(int first, int shift);
+    bit [7:0] care;
+    bit [7:0] row;
+    for (int t = 0; t < TILES; t++)
+      for (int k = 0; k < 8; k++) begin
+        care = 8'(1 << ((k + shift) % 8));
+        for (int b = 0; b < 6; b++)
+          if (model.care[t][first + k][8*b +: 8] != care)
+            post_tile(t, CARE_BASE + 16 * (first + k) + b, care);
+        for (int b = 0; b < 3; b++) begin
+          row = 8'((24'd1 << (first + k)) >> (8 * b));
+          if (model.orplane[t][k][8*b +: 8] != row)
+            post_tile(t, ORPLANE_BASE + 4 * k + b, row);
+        end
+      end
+  endfunction
+
+  task automatic sweep_step(int c);
+    int source;
+    int delay;
+    int tap;
+    int count;
+
+    for (int t = 0; t < TILES; t++)
+      for (int m = 0; m < INPUTS; m++) begin
+        source = sweep_source(t, m, c);
+        delay = delay_turn[t][source] == 0 ? 7 : (source + t + 3 * delay_turn[t][source]) % 7;
+        delay_turn[t][source]++;
+        if (model.xsel[t][m] != source)
+          post_tile(t, XSEL_BASE + m, 8'(source));
+        if (model.delay[t][source] != delay)
+          post_tile(t, DELAY_BASE + source, 8'(delay));
+      end
+    for (int t = 0; t < TILES; t++)
+      for (int l = 0; l < LANES; l++) begin
+        tap = sweep_lane_tap(t, l, c);
+        if (model.hsel[t][l] != tap && lane_watched(t, l, c))
+          post_tile(t, HSEL_BASE + 2 * l, 8'(tap));
+      end
+    drain();
+
+    wait_fab(30);
+    top_write(CAP_CTRL, ARM);
+    wait_fab(262);
+    top_write(CAP_CTRL, ABORT);
+    read_out(count);
+    if (count != 512)
+      fail($sformatf("sweep %0d: read-out of %0d beats, expected 512", c, count));
+    void'(compare_entries($sformatf("sweep %0d", c)));
+  endtask
+
+  task automatic test_datapath();
+    power_up();
+
+    note("every tile drives every hub lane both ways; tiles 0 to 6 take the lanes from the east, tile 7 from the west");
+    for (int t = 0; t < TILES; t++)
+      for (int l = 0; l < LANES; l++)
+        post_tile(t, HCTL_BASE + 2 * l, t == TILES - 1 ? 8'h03 : 8'h07);
+    load_nor_terms(0, 0);
+    drain();
+
+    taps_sparse = 1'b1;
+    taps_random = 1'b1;
+    for (int c = 0; c < 10; c++) begin
+      if (c == 5) begin
+        note("conditions move to terms 4 to 11, each on the next row of inputs");
+        load_nor_terms(4, 1);
+      end
+      note($sformatf("crossbar setting %0d", c));
+      sweep_step(c);
+    end
+    taps_random = 1'b0;
+    taps_sparse = 1'b0;
   endtask
 
   // Each test runs from its own initial block. Verilator inlines every task,
@@ -2250,7 +2426,15 @@ module dtf_tb;
 
   initial begin
     wait (started);
-    if (!(test_name inside {"workload", "latency", "hub", "ring", "registers", "capture", "bist", "power", "resets", "sram_users", "sequencer"})) begin
+    if (test_name == "datapath") begin
+      test_datapath();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (!(test_name inside {"workload", "latency", "hub", "ring", "registers", "capture", "bist", "power", "resets", "sram_users", "sequencer", "datapath"})) begin
       fail($sformatf("no test named %s", test_name));
       test_done = 1'b1;
     end
