@@ -1595,6 +1595,7 @@ module dtf_tb;
   endtask
 
   task automatic test_power();
+    int       fault_offsets[$];
     bit [7:0] value;
     bit       accepted;
     longint   fall;
@@ -1714,6 +1715,36 @@ module dtf_tb;
     host.either = 1'b0;
     regulator_delay = 6;
     void'(host.post(3, DELAY_BASE, 1'b0, 8'd0));
+    drain();
+
+    // The good level is sampled on ring_clk and synchronized, so a sweep of
+    // offsets lands the fault in tile reset, settle, quiesce and join.
+    note("good falls at each step of a power-up");
+    fault_offsets = '{2, 6, 10, 13, 16, 19, 22, 26, 34, 50, 54, 58, 62, 66, 70};
+    foreach (fault_offsets[n]) begin
+      host.either = 1'b1;
+      flush_check = 1'b0;
+      void'(host.post(0, PWR_CTRL, 1'b1, 8'h01, EXPECT_ACCEPT));
+      while (trig_pwr_good !== 1'b1)
+        @(posedge fab_clk);
+      wait_fab(fault_offsets[n]);
+      regulator_drop = 1'b1;
+      poll_top(PWR_STATUS, 8'h1B, 8'h10, 40, $sformatf("fault %0d cycles after good", fault_offsets[n]), value);
+      drain();
+      model.power_down();
+      model.pwr_ctrl = 1'b0;
+      regulator_drop = 1'b0;
+      wait_ring(10);
+      top_write(PWR_STATUS, 8'h10);
+      top_read(PWR_CTRL, value);
+      host.either = 1'b0;
+      flush_check = 1'b1;
+    end
+    top_read(PWR_STATUS, value);
+    if (value[4:0] != 5'b00000)
+      fail($sformatf("PWR_STATUS %02h after the faults were cleared", value));
+    power_up();
+    tile_read(2, DELAY_BASE, value);
   endtask
 
   // RESETS
@@ -1853,6 +1884,31 @@ module dtf_tb;
     top_write(CAP_POST, 8'h3C);
     top_read(CAP_POST, value);
     taps_random = 1'b0;
+
+    // A reset that comes back while the other side still acknowledges the
+    // last one must be held and handshaken again.
+    note("ring_rst_n again while the fab_clk side still acknowledges the last one");
+    offsets = '{1, 2, 3, 4, 6, 9};
+    foreach (offsets[n]) begin
+      schedule_ring_reset(ring_cycle + 2, 2);
+      schedule_ring_reset(ring_cycle + offsets[n], 2);
+      wait_ring(40);
+      top_write(CAP_POST, 8'(n));
+      top_read(CAP_POST, value);
+    end
+
+    note("fab_rst_n again while the ring_clk side still acknowledges the last one");
+    offsets = '{1, 3, 6, 10, 15, 20, 28};
+    foreach (offsets[n]) begin
+      flush_check = 1'b0;
+      fab_reset(2);
+      wait_fab(offsets[n]);
+      fab_reset(2);
+      wait_ring(30);
+      flush_check = 1'b1;
+      top_write(CAP_POST, 8'(n));
+      top_read(CAP_POST, value);
+    end
   endtask
 
   // SRAM USERS
