@@ -9,9 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # TILES OFF
 # With VDD_TRIG off the sequencer holds the clamps closed and the ring
-# bypassed, so no path that starts in a tile is live. The isolation and
-# bypass registers keep their value 1 for the whole mode. The registers
-# have only an inverted output (QN), where the value is set inverted.
+# bypassed, so no path that starts in a tile is live. Synthesis names each
+# register after the net that it drives, and the registers have only an
+# inverted output (QN), where the value is set inverted.
 proc hold_register {pattern value} {
   set cells [get_cells $pattern]
   if {![llength $cells]} { error "tiles_off.sdc: no register matches $pattern" }
@@ -22,10 +22,15 @@ proc hold_register {pattern value} {
   }
 }
 
-# Clamps closed
-hold_register {u_power_seq.iso_q*} 1
-# Ring bypassed around every tile position. Synthesis names the register
-# after the sequencer output ring_bypass.
-hold_register {u_power_seq.*bypass*} 1
+# The sequencer's isolation register stays at 1 for the whole mode, and
+# every stage of the control pipeline copies it, so each tile position's
+# clamps are closed at the stage that drives them.
+hold_register {u_power_seq.tile_isolate*} 1
+hold_register {u_control_pipe.isolate_q*} 1
+
+# Likewise the bypass: the sequencer's register and the stage at each tile
+# position route the ring around that tile.
+hold_register {u_power_seq.ring_bypass*} 1
+hold_register {u_control_pipe.position_bypass*} 1
 
 source sdc/dtf_top/common.sdc
