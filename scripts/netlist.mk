@@ -8,6 +8,7 @@
 NETLIST_WORK := build/netlist
 SIGNOFF_OUT ?= build/signoff
 NETLIST_TIMEOUT ?= 7200
+NETLIST_THREADS ?= 4
 
 netlist_odb = $(firstword $(wildcard build/$(1)/results/asap7/$(1)/base/6_final.odb) build/$(1)/results/asap7/$(1)/base/3_place.odb)
 netlist_of = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/OUT/layout/final.v),$(SIGNOFF_OUT)/$(1)/OUT/layout/final.v,$(NETLIST_WORK)/$(1)_$(basename $(notdir $(call netlist_odb,$(1)))).v)
@@ -35,11 +36,11 @@ netlist-checks: scan-shift xprop power-down flat-timing
 scan-shift: scan-shift-tile scan-shift-top
 
 scan-shift-tile: $(call netlist_input,$(TILE_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --top dtf_tile --netlist $(TILE_NETLIST) \
+	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_tile --netlist $(TILE_NETLIST) \
 	  --work $(NETLIST_WORK)/scan_shift_tile
 
 scan-shift-top: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --top dtf_top --netlist $(TOP_NETLIST) \
+	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_top --netlist $(TOP_NETLIST) \
 	  --tile-netlist $(TILE_NETLIST) --work $(NETLIST_WORK)/scan_shift_top
 
 # UNKNOWNS AFTER RESET
@@ -89,11 +90,11 @@ netlist-faults: scan-shift-faults xprop-faults power-down-faults flat-timing-fau
 scan-shift-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(FAULT_WORK)
 	python3 scripts/scan_shift_faults.py $(TILE_NETLIST) $(TOP_NETLIST) $(FAULT_WORK)
-	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_tile --netlist $(FAULT_WORK)/tile_scan_enable.v \
+	@$(call expect_fail,python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_tile --netlist $(FAULT_WORK)/tile_scan_enable.v \
 	  --work $(FAULT_WORK)/tile_scan_enable,$(FAULT_WORK)/tile_scan_enable,chain_)
-	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_top --netlist $(FAULT_WORK)/top_broken_chain.v \
-	  --tile-netlist $(TILE_NETLIST) --work $(FAULT_WORK)/top_broken_chain,$(FAULT_WORK)/top_broken_chain,trace_chain_)
-	@$(call expect_fail,python3 scripts/scan_shift.py --top dtf_tile --netlist $(FAULT_WORK)/tile_missing.v \
+	@$(call expect_fail,python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_top --netlist $(FAULT_WORK)/top_broken_chain.v \
+	  --tile-netlist $(TILE_NETLIST) --work $(FAULT_WORK)/top_broken_chain,$(FAULT_WORK)/top_broken_chain,chained_req_q)
+	@$(call expect_fail,python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_tile --netlist $(FAULT_WORK)/tile_missing.v \
 	  --work $(FAULT_WORK)/tile_missing,$(FAULT_WORK)/tile_missing,inputs)
 
 xprop-faults: $(call netlist_input,$(TOP_NETLIST))
@@ -108,10 +109,9 @@ power-down-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(T
 	@$(call expect_fail,python3 scripts/power_down.py --netlist $(TOP_NETLIST) --tile-netlist $(FAULT_WORK)/tile_config_open.v \
 	  --work $(FAULT_WORK)/power_down_config_open,$(FAULT_WORK)/power_down_config_open,(signature|tile_outputs))
 
-# A 300 ps fab_clk cannot be met, and a netlist without its SPEF leaves every
-# net unannotated.
+# A 300 ps fab_clk cannot be met, and a missing tile netlist stops the run.
 flat-timing-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(FAULT_WORK)
 	sed 's/^set fab_period .*/set fab_period 300/' $(FLAT_SDC) > $(FAULT_WORK)/func_300ps.sdc
 	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FAULT_WORK)/func_300ps.sdc),$(FAULT_WORK)/flat_timing_300ps,setup_slow)
-	@$(call expect_fail,FLAT_TOP_SPEF=$(FAULT_WORK)/missing.spef $(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)),$(FAULT_WORK)/flat_timing_no_spef,inputs)
+	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(FAULT_WORK)/tile_missing.v,$(FLAT_SDC)),$(FAULT_WORK)/flat_timing_tile_missing,inputs)

@@ -373,6 +373,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
 
@@ -436,9 +437,11 @@ def main():
 
     request = None
     if args.top == "dtf_top":
-        for register in ("iso_q", "req_q"):
-            names = [name for name in in_chains if re.match(rf"u_power_seq\.{register}\b", name)]
-            judge(f"chained_{register}", bool(names), f"u_power_seq.{register} " + ("is in a chain" if names else "is in no chain"))
+        # Synthesis may name a register after the output that it drives.
+        for register, output in (("iso_q", "tile_isolate"), ("req_q", "trig_pwr_req")):
+            names = sorted(name for name in in_chains if re.match(rf"u_power_seq\.({register}|{output})\b", name))
+            judge(f"chained_{register}", bool(names),
+                  f"{names[0]} is in a chain" if names else f"u_power_seq.{register} is in no chain")
         request = "trig_pwr_req" in netlist.ports
 
     if any(chain is None for chain in chains):
@@ -461,23 +464,30 @@ def main():
             for line in source:
                 out.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line))
         sources.append(copy)
-    # The kit's sequential models are UDP tables, which Verilator does not take.
-    kit = [os.path.join(KIT, f"asap7sc7p5t_{group}_RVT_TT_201020.v") for group in ("SIMPLE", "INVBUF", "AO", "OA")]
-    kit.append(os.path.join(KIT, "empty.v"))
-    models = [os.path.join(ROOT, "tests/cases/scan_cells.v"), os.path.join(ROOT, "sim/fakeram_256x64.v")]
-    obj = os.path.join(args.work, "obj")
-    shutil.rmtree(obj, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "--x-assign", "fast", "--x-initial", "fast",
-               "--build-jobs", str(args.threads), "-j", str(args.threads), "--Mdir", obj,
-               "--top-module", "scan_shift_tb", "-o", "scan_shift_sim",
-               "scan_shift_tb.sv"] + sources + kit + models
-    code, seconds = run(command, os.path.join(args.work, "build.log"), args.timeout, args.work)
-    judge("build", code == 0, f"verilator {'ended with ' + str(code) if code else 'built'} in {seconds:.0f} s, log {args.work}/build.log")
+    ram = os.path.join(ROOT, "sim/fakeram_256x64.v")
+    if args.simulator == "verilator":
+        # The kit's sequential models are UDP tables, which Verilator does not take.
+        kit = [os.path.join(KIT, f"asap7sc7p5t_{group}_RVT_TT_201020.v") for group in ("SIMPLE", "INVBUF", "AO", "OA")]
+        kit += [os.path.join(KIT, "empty.v"), os.path.join(ROOT, "tests/cases/scan_cells.v")]
+        obj = os.path.join(args.work, "obj")
+        shutil.rmtree(obj, ignore_errors=True)
+        build = ["verilator", "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "--x-assign", "fast", "--x-initial", "fast",
+                 "--build-jobs", str(args.threads), "-j", str(args.threads), "--Mdir", obj,
+                 "--top-module", "scan_shift_tb", "-o", "scan_shift_sim"]
+        simulate = [os.path.join(obj, "scan_shift_sim")]
+    else:
+        kit = sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_*.v"))) + [os.path.join(KIT, "empty.v")]
+        build = ["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb"]
+        simulate = ["vvp", "-n", "scan_shift.vvp"]
+    code, seconds = run(build + ["scan_shift_tb.sv"] + sources + kit + [ram], os.path.join(args.work, "build.log"),
+                        args.timeout, args.work)
+    judge("build", code == 0, f"{args.simulator} {'ended with ' + str(code) if code else 'built'} in {seconds:.0f} s, "
+          f"log {args.work}/build.log")
     if code != 0:
         finish()
 
-    code, seconds = run([os.path.join(obj, "scan_shift_sim")], os.path.join(args.work, "sim.log"), args.timeout, args.work)
+    code, seconds = run(simulate, os.path.join(args.work, "sim.log"), args.timeout, args.work)
     log = open(os.path.join(args.work, "sim.log")).read()
     judge("simulation", code == 0 and "DONE" in log, f"{cycles} shift cycles in {seconds:.0f} s"
           + ("" if code == 0 else f", ended with {code}"))
@@ -486,11 +496,13 @@ def main():
         if c not in results:
             judge(f"chain_{c}", False, "no result")
             continue
-        mismatch = re.search(rf"MISMATCH chain {c} cycle .*", log)
-        judge(f"chain_{c}", results[c] == 0,
-              f"scan_in[{c}] to scan_out[{c}] over {length} flops, 0011 and random patterns "
-              + ("out as shifted in, inverted" if parity else "out as shifted in")
-              + ("" if results[c] == 0 else f"; {results[c]} mismatches, first {mismatch.group(0) if mismatch else ''}"))
+        mismatch = re.search(rf"MISMATCH chain {c} (cycle .*)", log)
+        if results[c] == 0:
+            judge(f"chain_{c}", True, f"scan_in[{c}] to scan_out[{c}] over {length} flops, 0011 and random patterns "
+                  + ("out inverted" if parity else "out unchanged"))
+        else:
+            judge(f"chain_{c}", False, f"scan_in[{c}] to scan_out[{c}] over {length} flops, {results[c]} mismatches, "
+                  + f"first at {mismatch.group(1) if mismatch else 'an unlisted cycle'}")
     if request:
         drops = re.search(r"REQUEST drops (\d+)", log)
         judge("power_request", drops is not None and drops.group(1) == "0",
