@@ -21,10 +21,10 @@ sdc = ["sdc/dtf_tile/shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow turns every register into a scan flop after synthesis, and stitches the chains in the layout"
+reason = "the flow turns every register into a scan flop after synthesis, stitches eight chains after global placement and gates each scan output with scan_mode, which the RTL ties low"
 
 # PORT BUDGETS
 [[timing.port]]

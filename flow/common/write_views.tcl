@@ -10,10 +10,10 @@ set corner $env(VIEW_CORNER)
 # PARASITICS
 if {[info exists env(VIEW_SPEF)] && $env(VIEW_SPEF) ne ""} {
   read_spef $env(VIEW_SPEF)
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
 # The top adds its own source latency, so none is counted into the arcs here.

@@ -24,17 +24,54 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Liberty lists by corner, read from the platform
 tile_libs = $$($(TILE_ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-views tile-report tile-early tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-ci tile-views tile-handoff \
+  tile-report tile-early tile-signoff tile-clean
+
+# CONTENT STAMPS
+# A fresh checkout dates every file anew, so a stage is redone when the content of its inputs changes, not
+# their dates. Each stage keeps a hash of the stage before it and of the files that it reads.
+TILE_STAMPS := $(TILE_WORK)/stamps/$(TILE_VARIANT)
+TILE_RTL := $(addprefix $(TILE_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_RTL_ROOT)/designs/dtf_tile.json"))["files"]))'))
+TILE_FLOW := $(ROOT)/flow/dtf_tile
+
+define tile_stage
+@mkdir -p $(TILE_STAMPS); \
+hash=$$({ cat $(TILE_STAMPS)/$(2) 2>/dev/null; echo '$(TILE_DONT_USE)'; cat /dev/null $(3); } | sha256sum | cut -c1-16); \
+if [ "$$(cat $(TILE_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+  echo "tile $(1): inputs unchanged, kept"; \
+else \
+  rm -f $(TILE_STAMPS)/$(1) && $(4) && echo $$hash > $(TILE_STAMPS)/$(1); \
+fi
+endef
 
 # STAGES
 tile-synth: $(if $(TILE_REV),$(TILE_RTL_ROOT))
-	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" synth
+	$(call tile_stage,synth,,$(TILE_RTL) $(TILE_RTL_ROOT)/designs/dtf_tile.json $(TILE_FLOW)/config.mk \
+	  $(addprefix $(ROOT)/sdc/dtf_tile/,flow.sdc clock.sdc drive.sdc ports.sdc), \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
 tile-floorplan: tile-synth
-	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" floorplan
+	$(call tile_stage,floorplan,synth,$(addprefix $(TILE_FLOW)/,pins.tcl scan.tcl pdn.tcl) $(ROOT)/flow/common/scan_flops.tcl, \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-floorplan)
 
+# Global placement ends with the scan stitching.
 tile-place: tile-floorplan
-	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" place
+	$(call tile_stage,place,floorplan,$(addprefix $(TILE_FLOW)/,stitch.tcl rc.tcl), \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-place)
+
+tile-cts: tile-place
+	$(call tile_stage,cts,place,$(TILE_FLOW)/post_cts.tcl, \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts)
+
+# Global and detailed route, then fill
+tile-route: tile-cts
+	$(call tile_stage,route,cts,, \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-route)
+
+# Final database, netlist, SPEF and GDS
+tile-final: tile-route
+	$(call tile_stage,final,route,, \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds)
 
 # CI
 # Through global placement, then the setup checks of every mode
@@ -48,34 +85,57 @@ tile-ci: tile-floorplan
 	done
 
 # VIEWS
-TILE_VIEW_ODB ?= $(TILE_RESULTS)/3_place.odb
-tile_view = cd $(ROOT) && VIEW_ODB=$(3) VIEW_SDC=sdc/dtf_tile/views.sdc VIEW_CORNER=$(1) \
-  VIEW_LIBS="$(call tile_libs,$(2))" VIEW_OUT=$(TILE_VIEWS) \
+# Abstract and timing views from the routed tile with its extracted wires, one corner a session. ASAP7 has one
+# set of extraction rules, so the same SPEF serves every corner.
+TILE_VIEW_ODB ?= $(TILE_RESULTS)/6_final.odb
+TILE_VIEW_SPEF ?= $(TILE_RESULTS)/6_final.spef
+tile_view = cd $(ROOT) && VIEW_ODB=$(TILE_VIEW_ODB) VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_SDC=sdc/dtf_tile/views.sdc \
+  VIEW_CORNER=$(1) VIEW_LIBS="$(call tile_libs,$(2))" VIEW_OUT=$(TILE_VIEWS) \
   openroad -no_init -exit flow/common/write_views.tcl > $(TILE_VIEWS)/$(1).log 2>&1
 
-# Abstract and timing views from the placed tile, one corner a session
-tile-views:
-	mkdir -p $(TILE_VIEWS)
-	$(call tile_view,slow,WC,$(TILE_VIEW_ODB))
-	$(call tile_view,typical,TC,$(TILE_VIEW_ODB))
-	$(call tile_view,fast,BC,$(TILE_VIEW_ODB))
+tile-views: tile-final
+	$(call tile_stage,views,final,$(ROOT)/sdc/dtf_tile/views.sdc $(ROOT)/flow/common/write_views.tcl, \
+	  mkdir -p $(TILE_VIEWS) && $(call tile_view,slow,WC) && $(call tile_view,typical,TC) && $(call tile_view,fast,BC))
+
+# HAND-OFF
+# Netlist, SPEF by corner and the constraints of each mode as the routed tile reads them, with the views and GDS.
+TILE_HANDOFF := $(TILE_WORK)/handoff
+tile_handoff_sdc = cd $(ROOT) && HANDOFF_ODB=$(TILE_VIEW_ODB) HANDOFF_SPEF=$(TILE_VIEW_SPEF) HANDOFF_SDC=sdc/dtf_tile/$(1).sdc \
+  HANDOFF_LIBS="$(call tile_libs,WC)" HANDOFF_OUT=$(TILE_HANDOFF)/dtf_tile_$(1).sdc \
+  openroad -no_init -exit flow/common/write_sdc.tcl > $(TILE_HANDOFF)/$(1).log 2>&1
+
+tile-handoff: tile-views
+	$(call tile_stage,handoff,views,$(addprefix $(ROOT)/sdc/dtf_tile/,func.sdc tiles_off.sdc shift.sdc) $(ROOT)/flow/common/write_sdc.tcl, \
+	  mkdir -p $(TILE_HANDOFF) && cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/dtf_tile.v && \
+	  for corner in slow typical fast; do cp $(TILE_VIEW_SPEF) $(TILE_HANDOFF)/dtf_tile_$$corner.spef; done && \
+	  cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/dtf_tile.gds && cp $(TILE_VIEWS)/dtf_tile.lef $(TILE_VIEWS)/dtf_tile_*.lib $(TILE_HANDOFF)/ && \
+	  $(call tile_handoff_sdc,func) && $(call tile_handoff_sdc,tiles_off) && $(call tile_handoff_sdc,shift))
 
 $(TILE_WORK)/rtl/%:
 	mkdir -p $@ && git -C $(ROOT) archive $* rtl designs/dtf_tile.json | tar -x -C $@
 
 # REPORTS
-# Placed slack at SS and FF in the functional mode
+# Slack at SS and FF by mode, from placement estimates or, with TILE_REPORT_SPEF, from extracted wires
 TILE_REPORT_ODB ?= $(TILE_RESULTS)/3_place.odb
-tile_report = cd $(ROOT) && REPORT_ODB=$(TILE_REPORT_ODB) REPORT_SDC=sdc/dtf_tile/func.sdc REPORT_LIBS="$(call tile_libs,$(2))" \
-  openroad -no_init -exit flow/common/report_placed.tcl > $(TILE_WORK)/report_$(TILE_VARIANT)_$(1).log 2>&1
+TILE_REPORT_SPEF ?=
+TILE_REPORT_MODES ?= func
+TILE_REPORT_NAME ?= $(TILE_VARIANT)
+tile_report = cd $(ROOT) && REPORT_ODB=$(TILE_REPORT_ODB) REPORT_SPEF=$(TILE_REPORT_SPEF) REPORT_SDC=sdc/dtf_tile/$(3).sdc \
+  REPORT_LIBS="$(call tile_libs,$(2))" \
+  openroad -no_init -exit flow/common/report_placed.tcl > $(TILE_WORK)/report_$(TILE_REPORT_NAME)_$(3)_$(1).log 2>&1
 
 tile-report:
-	$(call tile_report,slow,WC)
-	$(call tile_report,fast,BC)
-	grep -h -E "^(worst slack|tns|cells|cell_area|vt_)" $(TILE_WORK)/report_$(TILE_VARIANT)_slow.log $(TILE_WORK)/report_$(TILE_VARIANT)_fast.log
+	for mode in $(TILE_REPORT_MODES); do \
+	  $(call tile_report,slow,WC,$${mode}) && $(call tile_report,fast,BC,$${mode}) || exit 1; \
+	done
+	grep -H -E "^(worst slack|tns|cells|cell_area|vt_|clock_)" $(TILE_WORK)/report_$(TILE_REPORT_NAME)_*.log
 
 tile-early:
 	cd $(ROOT) && signoff run signoff/dtf_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(ROOT)/build/signoff_tile_early
 
+# Sign-off of the routed tile. Mutants and coverage belong to the bench and run with it.
+tile-signoff: tile-final
+	cd $(ROOT) && signoff run signoff/dtf_tile.toml -j 8 --out $(ROOT)/build/signoff_tile
+
 tile-clean:
-	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/stamps
