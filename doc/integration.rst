@@ -11,7 +11,7 @@ Placement and pins
 ------------------
 
 - The block is placed with its north edge against the core complex and its
-  south edge against the uncore, in R0 or MX. ``core_tap[64t+63:64t]`` lie on
+  south edge against the uncore, in R0. ``core_tap[64t+63:64t]`` lie on
   the north edge over tile t and ``uncore_tap`` likewise on the south edge, in
   bit order from west to east, on M5.
 - Every other port is on the west edge: clocks, resets, ``flush_req``, the
