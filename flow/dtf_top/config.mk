@@ -22,7 +22,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE =
 
 # MACROS
-TILE_VIEWS ?= $(TOP_ROOT)/build/dtf_tile/views
+export TILE_VIEWS ?= $(TOP_ROOT)/build/dtf_tile/views
 RAM_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 RAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(RAM_LEF) $(TILE_VIEWS)/dtf_tile.lef
@@ -51,14 +51,28 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.45
 # Timing-driven placement stops in its rebuffering (RSZ-2008) on a tap input buffer.
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/rc.tcl
 
 # CLOCK TREE
+# clock.tcl builds the spine and hands the tree builder only the local
+# nets. post_cts.tcl balances the branches, hangs the SRAMs on the register
+# tree and repairs timing against port budgets from the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+# The tile's GDS goes into the merged GDS. The SRAMs stay empty cells, and
+# so does the tile before its routed GDS exists.
+export ADDITIONAL_GDS = $(wildcard $(TILE_VIEWS)/dtf_tile.gds)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|dtf_tile)

@@ -4,7 +4,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-colours = {"die": 0xffffff, "tile": 0xb8c8e0, "sram": 0xe0c090, "cell": 0x207040, "flop": 0xc03030}
+colours = {"die": 0xffffff, "tile": 0xb8c8e0, "sram": 0xe0c090, "cell": 0x207040, "flop": 0xc03030, "clock": 0x2040ff}
 
 layout = db.Layout()
 layout.dbu = 0.001

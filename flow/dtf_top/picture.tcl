@@ -8,8 +8,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind tile
   } elseif {[string match fakeram* $master]} {
     set kind sram
-  } elseif {[string match TAPCELL* $master]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
+  } elseif {[regexp {^(clock_|clkbuf_)} [$inst getName]] || [string match ICG* $master]} {
+    set kind clock
   } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
     set kind flop
   } else {

@@ -1,8 +1,159 @@
+set block [ord::get_db_block]
+
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
+proc arrival {iterm} { get_property [sta_pin $iterm] arrival_max_rise }
+
+# Clock sinks below a net, through the buffers of the tree
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[sinks_below [$output getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Puts a delay buffer between the input pin and its net. Its
+# output stays on the same spot, and the legaliser spreads a chain.
+proc insert_delay {iterm count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$iterm getNet]
+    set name "clock_delay_[incr ::clock_delay_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# TILE INSERTION DELAY
+# A view written from the routed tile counts the tile's own tree into its
+# arcs, and its registers then see the clock later than the clock pin by
+# the insertion delay that the view states (max_clock_tree_path, rise). A
+# view written before the tree has clock-to-output arcs shorter than that
+# delay and times its registers at the pin, so the pin is balanced as a
+# register.
+set view [open $::env(TILE_VIEWS)/dtf_tile_slow.lib]
+set text [read $view]
+close $view
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> tree_delay
+set clock_to_output [tcl::mathfunc::min {*}[lmap {match first} \
+  [regexp -all -inline {timing_type : rising_edge;.*?values\("([0-9.]+)[,"]} $text] { set first }]]
+set tile_insertion [expr {$clock_to_output > $tree_delay ? $tree_delay : 0.0}]
+utl::info FLW 930 "Tile view: tree $tree_delay ps, shortest clock to output $clock_to_output ps, balanced at $tile_insertion ps."
+
+# BRANCHES
+# A branch is the input pin of a zone root or a clock gate feed, and what
+# it clocks. A tile counts with its clock pin and the insertion delay.
+set_propagated_clock [all_clocks]
+set branches {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clock_zone_} $name]} {
+    lappend branches [list [$inst findITerm A] [sinks_below [[$inst findITerm Y] getNet]] 0.0]
+  } elseif {[regexp {^clock_gate_feed_(\d+)$} $name -> t]} {
+    set tile_pin [[$block findInst u_tile_$t] findITerm fab_clk]
+    lappend branches [list [$inst findITerm A] [list $tile_pin] $tile_insertion]
+  }
+}
+
+# BALANCE
+# Each branch is delayed by whole buffers up to the latest one. A chain
+# buffer takes about 25 ps at the slow corner, and each round adds nine
+# tenths of the shortfall, so no branch overshoots.
+set step 25.0
+estimate_parasitics -placement
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals {}
+  foreach branch $branches {
+    lassign $branch root iterms offset
+    lappend arrivals [expr {[mean_arrival $iterms] + $offset}]
+  }
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach branch $branches late $arrivals {
+    lassign $branch root iterms offset
+    set count [expr {int(floor(0.9 * ($target - $late) / $step))}]
+    if {$round > 0 && $count == 0 && $target - $late > 0.6 * $step} { set count 1 }
+    if {$count > 0} {
+      insert_delay $root $count
+      incr added $count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 931 "Clock balance round $round: target [format %.1f $target] ps, $added delay buffers."
+  if {$added == 0} break
+}
+
+foreach branch $branches {
+  lassign $branch root iterms offset
+  set values [lmap iterm $iterms { arrival $iterm }]
+  utl::info FLW 932 [format "Branch %-28s %5d sinks, arrival %6.1f to %6.1f ps" \
+    [[$root getInst] getName] [llength $iterms] \
+    [expr {[tcl::mathfunc::min {*}$values] + $offset}] [expr {[tcl::mathfunc::max {*}$values] + $offset}]]
+}
+
+# SRAM CLOCKS
+# Each SRAM takes the clock from the register leaf nearest its clock pin.
+set leaves {}
+foreach branch $branches {
+  lassign $branch root iterms offset
+  if {$offset == 0.0} { lappend leaves {*}$iterms }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect [$best getNet]
+  utl::info FLW 933 "[$inst getName] clock from the leaf of [[$best getInst] getName]."
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before timing repair.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair stops with RSZ-0060 once it has added its maximum of
+# buffers. The flow goes on from there, and sign-off judges what is left.
+if {[catch {repair_timing_helper} message]} {
+  utl::warn FLW 935 "Timing repair stopped: $message"
+}
 detailed_placement

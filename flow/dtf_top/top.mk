@@ -23,9 +23,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: top-views top-synth top-place top-bumps top-ir top-early top-picture
 
+TILE_FINAL_GDS := $(ROOT)/build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds
+
 top-views:
 	mkdir -p $(TOP_VIEWS)
 	cp $(ROOT)/build/dtf_tile/views/dtf_tile.lef $(ROOT)/build/dtf_tile/views/dtf_tile_*.lib $(TOP_VIEWS)/
+	if [ -f $(TILE_FINAL_GDS) ]; then cp $(TILE_FINAL_GDS) $(TOP_VIEWS)/dtf_tile.gds; fi
 
 top-synth: $(if $(TOP_REV),$(TOP_RTL_ROOT))
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
@@ -74,3 +77,68 @@ top-report:
 top-picture:
 	PICTURE_ODB=$(TOP_IR_ODB) PICTURE_BOXES=$(TOP_WORK)/boxes.tsv openroad -no_init -exit flow/dtf_top/picture.tcl
 	python3 flow/dtf_top/picture.py $(TOP_WORK)/boxes.tsv runs/dtf_top_place.png 1600
+
+# CONTENT STAMPS
+# A fresh checkout dates every file anew, so a stage after placement is
+# redone when the content of its inputs changes, not their dates. Each stamp
+# holds a hash of the stamp before it and of the files that the stage reads.
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_FLOW_DIR := $(ROOT)/flow/dtf_top
+TOP_SDCS := $(addprefix $(ROOT)/sdc/dtf_top/,common.sdc func.sdc tiles_off.sdc shift.sdc)
+
+define top_stage
+@mkdir -p $(TOP_STAMPS); \
+hash=$$({ cat $(TOP_STAMPS)/$(2) 2>/dev/null; echo '$(TOP_DONT_USE)'; cat /dev/null $(3); } | sha256sum | cut -c1-16); \
+if [ "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+  echo "top $(1): inputs unchanged, kept"; \
+else \
+  rm -f $(TOP_STAMPS)/$(1) && $(4) && echo $$hash > $(TOP_STAMPS)/$(1); \
+fi
+endef
+
+.PHONY: top-cts top-route top-final top-handoff top-signoff
+
+# Placement counts by the content of its repaired database.
+top-placed:
+	$(call top_stage,place,,$(TOP_RESULTS)/3_6_place_repair_timing.odb,true)
+
+# The tree starts from the repaired placement, which the stock flow would
+# leave aside.
+top-cts: top-placed
+	$(call top_stage,cts,place,$(addprefix $(TOP_FLOW_DIR)/,config.mk clock.tcl post_cts.tcl rc.tcl) $(TOP_SDCS) \
+	  $(TOP_VIEWS)/dtf_tile.lef $(TOP_VIEWS)/dtf_tile_slow.lib $(TOP_VIEWS)/dtf_tile_fast.lib, \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts)
+
+# Global and detailed route up to M7, then fill cells
+top-route: top-cts
+	$(call top_stage,route,cts,$(TOP_FLOW_DIR)/config.mk, \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-route)
+
+# Final database, netlist, SPEF and the GDS with the tile's merged in
+top-final: top-route
+	$(call top_stage,final,route,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds)
+
+# HAND-OFF
+# GDS, abstract, Liberty by corner, netlist, SPEF and the SDC of each mode
+# as the routed top reads them. The Liberty is written one corner a session.
+TOP_HANDOFF := $(TOP_WORK)/handoff
+top_view = cd $(ROOT) && VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+  VIEW_SDC=sdc/dtf_top/func.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(call top_libs,$(2),$(1))" VIEW_OUT=$(TOP_HANDOFF) \
+  openroad -no_init -exit flow/common/write_views.tcl > $(TOP_HANDOFF)/view_$(1).log 2>&1
+top_handoff_sdc = cd $(ROOT) && HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+  HANDOFF_SDC=sdc/dtf_top/$(1).sdc HANDOFF_LIBS="$(call top_libs,WC,slow)" HANDOFF_OUT=$(TOP_HANDOFF)/dtf_top_$(1).sdc \
+  openroad -no_init -exit flow/common/write_sdc.tcl > $(TOP_HANDOFF)/sdc_$(1).log 2>&1
+
+top-handoff: top-final
+	$(call top_stage,handoff,final,$(TOP_SDCS) $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/write_sdc.tcl, \
+	  mkdir -p $(TOP_HANDOFF) && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/dtf_top.gds && \
+	  cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/dtf_top.v && cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dtf_top.spef && \
+	  $(call top_view,slow,WC) && $(call top_view,typical,TC) && $(call top_view,fast,BC) && \
+	  $(call top_handoff_sdc,func) && $(call top_handoff_sdc,tiles_off) && $(call top_handoff_sdc,shift))
+
+# SIGN-OFF
+# The routed top with the tile's views and GDS. Mutants and coverage belong
+# to the bench and run with it.
+top-signoff: top-final
+	cd $(ROOT) && signoff run signoff/dtf_top.toml -j 8 --out $(ROOT)/build/signoff_top
