@@ -1717,8 +1717,9 @@ module dtf_tb;
     void'(host.post(3, DELAY_BASE, 1'b0, 8'd0));
     drain();
 
-    // The good level is sampled on ring_clk and synchronized, so a sweep of
-    // offsets lands the fault in tile reset, settle, quiesce and join.
+    // The regulator moves good on ring_clk edges and the sequencer takes it
+    // through a synchronizer. A sweep of offsets puts the fault in each of
+    // tile reset, settle, quiesce and join.
     note("good falls at each step of a power-up");
     fault_offsets = '{2, 6, 10, 13, 16, 19, 22, 26, 34, 50, 54, 58, 62, 66, 70};
     foreach (fault_offsets[n]) begin
