@@ -302,7 +302,7 @@ module power_down_tb;
     drain();
     for (int n = 0; n < sampled; n++)
       if (!got_ctl[first_id + n][6] || got_data[first_id + n] !== 8'h00)
-        fail($sformatf("register %h read %h after power-up, accepted %0d", address[sample[n]], got_data[first_id + n],
+        fail($sformatf("register %03h read %h after power-up, accepted %0d", address[sample[n]], got_data[first_id + n],
                        got_ctl[first_id + n][6]));
     $display("PHASE %0d registers (every eighth) read as reset (0) in %0.1f ns", sampled, $realtime - started);
 
@@ -314,13 +314,13 @@ module power_down_tb;
     drain();
     for (int i = 0; i < count; i++)
       if (!got_ctl[first_id + i][6])
-        fail($sformatf("write to register %h not accepted", address[i]));
+        fail($sformatf("write to register %03h not accepted", address[i]));
     first_id = queued;
     for (int i = 0; i < count; i++) void'(queue_frame(0, 1, address[i], 8'h00));
     drain();
     for (int i = 0; i < count; i++)
       if (!got_ctl[first_id + i][6] || got_data[first_id + i] !== (load[i] & mask[i]))
-        fail($sformatf("register %h read %h, wrote %h, expected %h", address[i], got_data[first_id + i], load[i],
+        fail($sformatf("register %03h read %h, wrote %h, expected %h", address[i], got_data[first_id + i], load[i],
                        load[i] & mask[i]));
     $display("PHASE %0d registers written and read back in %0.1f ns", count, $realtime - started);
 
