@@ -33,13 +33,13 @@ def run(command, log, timeout, cwd):
         return "timeout", time.time() - start
 
 
-def copy_netlist(source, target, rename=None):
-    with open(source) as lines, open(target, "w") as out:
-        for line in lines:
-            line = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line)
-            if rename:
-                line = re.sub(rf"^module {rename[0]}\b", f"module {rename[1]}", line)
-            out.write(line)
+def copy_netlist(source, target, drop, rename=None):
+    text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(source).read())
+    for module in drop:
+        text = re.sub(rf"^module {module}\b.*?^endmodule", "", text, flags=re.S | re.M)
+    if rename:
+        text = re.sub(rf"^module {rename[0]}\b", f"module {rename[1]}", text, flags=re.M)
+    open(target, "w").write(text)
 
 
 parser = argparse.ArgumentParser()
@@ -58,12 +58,13 @@ print(f"netlist {args.netlist}, tile {args.tile_netlist}", flush=True)
 
 # NETLIST COPIES
 # Icarus has the kit's RVT models only, so the other flavours take them by
-# name. The tile netlist sits behind a supply switch, under its own name.
+# name. The tile netlist sits behind a supply switch, under its own name, and
+# a stub of the tile or the SRAM in the top's netlist gives way.
 os.makedirs(work, exist_ok=True)
 top = os.path.join(work, "dtf_top.v")
 tile = os.path.join(work, "dtf_tile_core.v")
-copy_netlist(args.netlist, top)
-copy_netlist(args.tile_netlist, tile, ("dtf_tile", "dtf_tile_core"))
+copy_netlist(args.netlist, top, ["dtf_tile", "fakeram_256x64"])
+copy_netlist(args.tile_netlist, tile, [], ("dtf_tile", "dtf_tile_core"))
 
 # BUILD AND RUN
 kit = sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_*.v"))) + [os.path.join(KIT, "empty.v")]

@@ -457,12 +457,15 @@ def main():
     with open(os.path.join(args.work, "scan_shift_tb.sv"), "w") as out:
         out.write(testbench(args.top, netlist.ports, chains, cycles, bool(request)))
 
+    # The kit's models are RVT only, so the other flavours take them by name.
+    # A stub of the tile or the SRAM in the top's netlist gives way.
     sources = []
     for index, path in enumerate([args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])):
         copy = os.path.join(args.work, f"netlist_{index}.v")
-        with open(path) as source, open(copy, "w") as out:
-            for line in source:
-                out.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line))
+        text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(path).read())
+        if index == 0 and args.tile_netlist:
+            text = re.sub(r"^module (dtf_tile|fakeram_256x64)\b.*?^endmodule", "", text, flags=re.S | re.M)
+        open(copy, "w").write(text)
         sources.append(copy)
     ram = os.path.join(ROOT, "sim/fakeram_256x64.v")
     if args.simulator == "verilator":

@@ -48,11 +48,12 @@ print(f"netlist {args.netlist}, tiles unpowered (every tile output unknown)", fl
 
 # NETLIST COPY
 # Icarus has the kit's RVT models only, so the other flavours take them by name.
+# A stub of the tile or the SRAM in the top's netlist gives way to the models.
 os.makedirs(work, exist_ok=True)
 netlist = os.path.join(work, "dtf_top.v")
-with open(args.netlist) as source, open(netlist, "w") as out:
-    for line in source:
-        out.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", line))
+text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(args.netlist).read())
+text = re.sub(r"^module (dtf_tile|fakeram_256x64)\b.*?^endmodule", "", text, flags=re.S | re.M)
+open(netlist, "w").write(text)
 
 # BUILD AND RUN
 kit = sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_*.v"))) + [os.path.join(KIT, "empty.v")]
