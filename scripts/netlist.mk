@@ -7,6 +7,7 @@
 
 NETLIST_WORK := build/netlist
 SIGNOFF_OUT ?= build/signoff
+# Seconds for each step of a check: a build, a simulation or a timing run.
 NETLIST_TIMEOUT ?= 7200
 NETLIST_THREADS ?= 4
 
@@ -36,20 +37,20 @@ netlist-checks: scan-shift xprop power-down flat-timing
 scan-shift: scan-shift-tile scan-shift-top
 
 scan-shift-tile: $(call netlist_input,$(TILE_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_tile --netlist $(TILE_NETLIST) \
+	python3 scripts/scan_shift.py --timeout $(NETLIST_TIMEOUT) --threads $(NETLIST_THREADS) --top dtf_tile --netlist $(TILE_NETLIST) \
 	  --work $(NETLIST_WORK)/scan_shift_tile
 
 scan-shift-top: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/scan_shift.py --threads $(NETLIST_THREADS) --top dtf_top --netlist $(TOP_NETLIST) \
+	python3 scripts/scan_shift.py --timeout $(NETLIST_TIMEOUT) --threads $(NETLIST_THREADS) --top dtf_top --netlist $(TOP_NETLIST) \
 	  --tile-netlist $(TILE_NETLIST) --work $(NETLIST_WORK)/scan_shift_top
 
 # UNKNOWNS AFTER RESET
 xprop: $(call netlist_input,$(TOP_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/xprop.py --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/xprop
+	python3 scripts/xprop.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/xprop
 
 # POWER-DOWN RUN
 power-down: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
-	timeout $(NETLIST_TIMEOUT) python3 scripts/power_down.py --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
+	python3 scripts/power_down.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
 	  --work $(NETLIST_WORK)/power_down
 
 # FLAT TIMING

@@ -3,6 +3,7 @@ import argparse
 import glob
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -23,14 +24,17 @@ def finish():
     sys.exit(1 if failures else 0)
 
 
+# On a time-out the whole process group goes, compiler and make included.
 def run(command, log, timeout, cwd):
     start = time.time()
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
-        return result.returncode, time.time() - start
-    except subprocess.TimeoutExpired:
-        return "timeout", time.time() - start
+    with open(log, "w") as out:
+        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout), time.time() - start
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "timeout", time.time() - start
 
 
 def copy_netlist(source, target, drop, rename=None):

@@ -4,6 +4,7 @@ import glob
 import os
 import random
 import re
+import signal
 import shutil
 import subprocess
 import sys
@@ -354,14 +355,17 @@ def write_mem(path, rows):
             out.write("".join(str(bit) for bit in reversed(row)) + "\n")
 
 
+# On a time-out the whole process group goes, compiler and make included.
 def run(command, log, timeout, cwd):
     start = time.time()
-    try:
-        with open(log, "w") as out:
-            result = subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
-        return result.returncode, time.time() - start
-    except subprocess.TimeoutExpired:
-        return "timeout", time.time() - start
+    with open(log, "w") as out:
+        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            return process.wait(timeout=timeout), time.time() - start
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "timeout", time.time() - start
 
 
 def main():
