@@ -1,9 +1,7 @@
 # NETLIST CHECKS
-# Scan shift through every chain, unknowns after reset, the power-down run and
-# flat timing, on each level's final netlist. Sign-off writes the final netlist
-# and parasitics under build/signoff/NAME/OUT. Before that, the netlist is
-# written from the flow's newest database (6_final, else 3_place), and flat
-# timing runs without parasitics and fails on that.
+# A level's netlist is sign-off's layout/final.v once a run has written
+# one, else it is written from the flow's newest database (6_final, then
+# 3_place). Without SPEF, flat timing reports its figures and fails.
 
 NETLIST_WORK := build/netlist
 SIGNOFF_OUT ?= build/signoff
@@ -12,7 +10,7 @@ NETLIST_TIMEOUT ?= 7200
 NETLIST_THREADS ?= 4
 
 netlist_odb = $(firstword $(wildcard build/$(1)/results/asap7/$(1)/base/6_final.odb) build/$(1)/results/asap7/$(1)/base/3_place.odb)
-netlist_of = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/OUT/layout/final.v),$(SIGNOFF_OUT)/$(1)/OUT/layout/final.v,$(NETLIST_WORK)/$(1)_$(basename $(notdir $(call netlist_odb,$(1)))).v)
+netlist_of = $(if $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(NETLIST_WORK)/$(1)_$(basename $(notdir $(call netlist_odb,$(1)))).v)
 
 TILE_NETLIST ?= $(call netlist_of,dtf_tile)
 TOP_NETLIST ?= $(call netlist_of,dtf_top)
@@ -56,7 +54,7 @@ power-down: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NET
 # FLAT TIMING
 # One corner a session. The tile's SPEF is read once for each copy.
 FLAT_SDC ?= sdc/dtf_top/func.sdc
-flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/OUT/parasitics/$(2).spef)
+flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call tile_libs,$(2)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
 	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(5) \
 	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(1))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(1))" \
