@@ -1,9 +1,13 @@
 include = "signoff/dtf_tile.limits.toml"
 design = "designs/dtf_tile.json"
 
+# A layout of an earlier stage can be judged with -D layout=4_cts.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/dtf_tile/results/asap7/dtf_tile/base/1_2_yosys.v"
-odb = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.odb"
+odb = "build/dtf_tile/results/asap7/dtf_tile/base/$layout.odb"
 gds = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds"
 
 # MODES
