@@ -83,3 +83,30 @@ Top (``dtf_top``)
      - Overflow
      - DRC
      - Area
+   * - ``dtf_top_place``
+     - d3b6807
+     - placement and repair
+     - -1235.7
+     - -278412
+     - +6.6, ideal clocks
+     - 1.11 weighted, placer estimate
+     - not routed
+     - 1,649 um2 of cells, 959 x 104 um die
+   * - ``dtf_top_pipe``
+     - 5b57beb
+     - placement, channel registers held
+     - +27.4
+     - 0
+     - +5.6, ideal clocks
+     - 1.10 weighted, placer estimate
+     - not routed
+     - 1,609 um2 of cells, 959 x 104 um die
+   * - ``dtf_top_clock``
+     - 5b57beb
+     - clock tree and repair
+     - -11.7
+     - -594
+     - -50.6 at tap inputs
+     - not routed
+     - not routed
+     - +1.3% from hold buffers

@@ -1,8 +1,10 @@
 include = "signoff/dtf_top.limits.toml"
 design = "design.json"
+# The strip's DRC and its timing with eight tile views run longer than a block's.
+patience = 3
 
 [vars]
-tile_views = "build/dtf_tile/views"
+tile_views = "build/dtf_top/tile_views"
 
 [files]
 synth = "build/dtf_top/results/asap7/dtf_top/base/1_2_yosys.v"
@@ -18,6 +20,8 @@ model = ["sim/fakeram_256x64.v"]
 name = "dtf_tile"
 lef = "$tile_views/dtf_tile.lef"
 lib = { slow = "$tile_views/dtf_tile_slow.lib", typical = "$tile_views/dtf_tile_typical.lib", fast = "$tile_views/dtf_tile_fast.lib" }
+gds = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds"
+report = "build/signoff_tile/report.json"
 
 # MODES
 [[mode]]
@@ -83,8 +87,9 @@ output_pct = [0.0, 25.0]
 [[crossing]]
 scheme = "reset"
 from = ["fab_rst_n", "ring_rst_n"]
+to = ["u_fab_reset_sync.stage1", "u_ring_reset_sync.stage1"]
 modes = ["func", "tiles_off"]
-reason = "each reset pin enters only its own two-stage reset synchronizer"
+reason = "each reset pin enters only its own two-stage reset synchronizer, u_fab_reset_sync or u_ring_reset_sync"
 
 [[crossing]]
 scheme = "other"
@@ -95,7 +100,8 @@ reason = "in shift the reset synchronizers are links of the scan chains"
 [[crossing]]
 scheme = "synchroniser"
 from = ["trig_pwr_good"]
-reason = "the regulator's power-good level, asynchronous to fab_clk"
+to = ["u_power_seq.u_good_sync.stage1"]
+reason = "the regulator's power-good level, asynchronous to fab_clk, enters the sequencer's u_good_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,6 +123,10 @@ reason = "FIFO words, read only after the write pointer that announced them has 
 # The bump map of flow/dtf_top/bump_map.tsv, which scripts/bump_map.tcl
 # writes: three points on each bump's own M9 strap, within its 16 um pad.
 [power]
+# Until the routed tile has its own run, each tile counts with the placed
+# tile's 17.1 mW at the typical corner and default activity, twice the
+# planned density.
+macro_mw.dtf_tile = 17.1
 sources.VDD = [
   ["M9", 28.540, 21.11], ["M9", 28.540, 27.11], ["M9", 28.540, 33.11],
   ["M9", 78.540, 71.11], ["M9", 78.540, 77.11], ["M9", 78.540, 83.11],

@@ -70,6 +70,12 @@ export TOP_SDC = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# ROUTING
+# Timing is repaired once the tree is built. A second round on global
+# routing estimates spends its time on tap inputs whose hold can't be met
+# without breaking their setup, so it is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 # The tile's GDS goes into the merged GDS. The SRAMs stay empty cells, and

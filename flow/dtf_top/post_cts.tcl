@@ -151,9 +151,12 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Hold repair stops with RSZ-0060 once it has added its maximum of
-# buffers. The flow goes on from there, and sign-off judges what is left.
-if {[catch {repair_timing_helper} message]} {
+# Each of the 1,024 tap inputs goes straight into a tile, whose clock pin
+# is on the far side of a 1 ns tree from the port budgets' reference, so
+# hold repair needs more buffers than its default limit of a fifth of the
+# instances. Should it still stop (RSZ-0060), the flow goes on from there
+# and sign-off judges what is left.
+if {[catch {repair_timing_helper -max_buffer_percent 60} message]} {
   utl::warn FLW 935 "Timing repair stopped: $message"
 }
 detailed_placement

@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dtf_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
   TOP_RTL_ROOT=$(TOP_RTL_ROOT) TILE_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-views top-synth top-place top-bumps top-ir top-early top-picture
+.PHONY: top-views top-synth top-place top-bumps top-ir top-early top-picture top-route-picture
 
 TILE_FINAL_GDS := $(ROOT)/build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds
 
@@ -73,10 +73,15 @@ top-report:
 	$(call top_report,BC,fast)
 	grep -H -E "^(worst|tns|cells|cell_area|vt_)" $(TOP_WORK)/report_slow.log $(TOP_WORK)/report_fast.log
 
-# Picture of the placed strip: tiles, SRAMs, cells and registers
+# Pictures of the placed and the routed strip: tiles, SRAMs, cells,
+# registers and the clock tree
 top-picture:
 	PICTURE_ODB=$(TOP_IR_ODB) PICTURE_BOXES=$(TOP_WORK)/boxes.tsv openroad -no_init -exit flow/dtf_top/picture.tcl
 	python3 flow/dtf_top/picture.py $(TOP_WORK)/boxes.tsv runs/dtf_top_place.png 1600
+
+top-route-picture:
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_BOXES=$(TOP_WORK)/boxes_route.tsv openroad -no_init -exit flow/dtf_top/picture.tcl
+	python3 flow/dtf_top/picture.py $(TOP_WORK)/boxes_route.tsv runs/dtf_top_route.png 1600
 
 # CONTENT STAMPS
 # A fresh checkout dates every file anew, so a stage after placement is
@@ -96,7 +101,7 @@ else \
 fi
 endef
 
-.PHONY: top-cts top-route top-final top-handoff top-signoff
+.PHONY: top-cts top-route top-final top-handoff top-signoff top-placed
 
 # Placement counts by the content of its repaired database.
 top-placed:
