@@ -21,11 +21,11 @@ routed pass and the sign-off runs are in progress (see Status).
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns), SS 0.63 V 100 C, 5% OCV | see below | |
 | Tile placed setup WNS at SS | within 59 ps of 1.176 ns | +7.9 ps | `runs/dtf_tile_pterms12.rst` |
-| Top placed setup WNS at SS | within 59 ps of 1.176 ns | -1,235.7 ps before the control pipeline | `runs/dtf_top_place.rst` |
+| Top placed setup WNS at SS | within 59 ps of 1.176 ns | +27.4 ps (-1,235.7 ps before the control pipeline) | `runs/dtf_top_pipe.rst`, `runs/dtf_top_place.rst` |
 | Uncertainty | 35 ps setup, 8 ps hold | in every SDC | `sdc/` |
 | Product terms | 12 to 24, nearest 26,000 cells | 12 (27,630 cells less buffers) | `doc/plan.rst` |
-| Tile utilization | 54% | 57% placed (88.56 um tile) | `runs/dtf_tile_pterms12.rst` |
-| Channels | at most 10 um | 9.83 um | `runs/dtf_top_place.rst` |
+| Tile utilization | 54% | 54.0% placed (91.26 um tile) | `runs/dtf_tile_route.rst` |
+| Channels | at most 10 um | 9.83 um | `runs/dtf_top_pipe.rst` |
 | Aspect ratio | about 10:1 | 9.2:1 (959 x 104 um) | `runs/dtf_top_place.rst` |
 | SLVT share | at most 25% a level | tile 0%, top 4.2% | placement runs |
 | Static IR drop | 2.0% top, 0.4% tile at workload power | top 1.40% VDD_TRIG, 1.70% VSS, 0.90% VDD at placement (estimate) | `runs/dtf_top_grid.rst` |
