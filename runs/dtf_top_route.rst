@@ -1,0 +1,41 @@
+Top routing with the tile's placed views
+========================================
+
+We routed the top of ``dtf_top_clock`` with ``make top-route``: global
+routing up to M7, detailed routing and fill cells. M8 and M9 carry only
+the power grid. The tile's views are still those of its placed run,
+written before the tile's tree.
+
+Global routing left no overflow on any layer, at 9.2% of the resources::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        875831   142086      16.22%        0 /  0 /  0
+    M3       1069188   115549      10.81%        0 /  0 /  0
+    M6        539656    35782       6.63%        0 /  0 /  0
+    M7        412014     1811       0.44%        0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 271920 um
+
+A first attempt ran the flow's second round of timing repair on the
+global routing estimates. Its hold repair worked through the tap inputs
+one buffer at a time (-176 ps at tile 7) and had not ended after eight
+minutes, so it was stopped. The taps' window between setup and hold is
+closed at these views (see the clock record), and no amount of buffers
+on global routing estimates opens it, so ``SKIP_INCREMENTAL_REPAIR`` is
+now 1. Timing is repaired once, after the tree.
+
+Detailed routing is slow on this database. The first pass took 31
+minutes on four threads and left 3,323 violations, most of them on M2::
+
+    Viol/Layer     M1     M2     V2     M3
+    eolKeepOut      0   1017      0    101
+    Short           0    410     16     66
+    Recheck         8    561      0    315
+
+The 12,774 hold buffers on the tap inputs stand in the two 6.5 um bands,
+5,232 in the north band and 6,951 in the south band, in chains of about
+twelve in front of each tap pin, and their pins crowd the router's M2
+there. They exist because of the tile's placed views and go with them.
+
+Not finished at the time of writing: detailed routing (the first
+optimization pass was at 30% with 2,529 violations), the final database,
+GDS and sign-off.
