@@ -144,6 +144,14 @@ foreach inst [$block getInsts] {
   utl::info FLW 933 "[$inst getName] clock from the leaf of [[$best getInst] getName]."
 }
 
+# SCAN MODE NET
+# The flow's constraints hold scan_mode at 0, and repair_design leaves a
+# net with a constant value as it is. The net reaches every tile position
+# and read 5 ns of slew, so it is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before timing repair.
