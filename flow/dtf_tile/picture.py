@@ -7,15 +7,13 @@ import klayout.lay as lay
 
 boxes, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
-# Kinds are drawn in this order, wires above cells.
+# Kinds are drawn in this order, wires above cells. M2 to M4 cover the cells entirely at this scale, so only the
+# long wires on M5 and M6 are drawn.
 styles = {
     "die": (0xffffff, 0x404040, 0),
     "cell": (0xc8d8c8, 0xc8d8c8, 0),
     "flop": (0xe0a0a0, 0xe0a0a0, 0),
     "clock": (0x2040c0, 0x2040c0, 0),
-    "M2": (0x40a040, 0x40a040, 1),
-    "M3": (0xc08020, 0xc08020, 1),
-    "M4": (0x8040c0, 0x8040c0, 1),
     "M5": (0x20a0c0, 0x20a0c0, 1),
     "M6": (0xc03060, 0xc03060, 1),
 }

@@ -13,7 +13,7 @@ puts $out [box_line die [$block getDieArea]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match FILLER* $name] || [string match TAPCELL* $name]} continue
+  if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} continue
   if {[string match SDFH* $name]} {
     set kind flop
   } elseif {[string match ICG* $name] || [string match clkbuf* [$inst getName]]} {
@@ -25,16 +25,20 @@ foreach inst [$block getInsts] {
 }
 
 # SIGNAL WIRES
-set shape [odb::dbShape]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set segment [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    puts $out [box_line [[$shape getTechLayer] getName] [$shape getBox]]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
+      if {[$shape isVia]} continue
+      puts $out [box_line [[$shape getTechLayer] getName] [$shape getBox]]
+    }
   }
 }
 close $out
