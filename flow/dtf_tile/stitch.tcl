@@ -36,6 +36,7 @@ set flops [lsort -integer -decreasing -index 2 $flops]
 set length [expr {([llength $flops] + $chains - 1) / $chains}]
 
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set mode_net [port_net scan_mode]
 
 for {set c 0} {$c < $chains} {incr c} {
@@ -65,10 +66,10 @@ for {set c 0} {$c < $chains} {incr c} {
   }
 
   # OUTPUT GATE
-  # The RTL ties scan_out low, and the flow has put a port buffer after the tie. The gate takes the tie's place, so
-  # functional modes still see 0 while scan_mode is low.
-  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$c"]
+  # The RTL ties scan_out low. The gate takes the tie's place, so functional modes still see 0 while scan_mode is low,
+  # and a port buffer follows it. The buffer is kept from timing repair, which would otherwise take it out.
   lassign [[lindex $chain end] getLocation] x y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$c"]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
@@ -76,20 +77,16 @@ for {set c 0} {$c < $chains} {incr c} {
   set gated [odb::dbNet_create $block "scan_out_gated_$c"]
   [$gate findITerm Y] connect $gated
 
-  set out_net [port_net "scan_out\[$c\]"]
-  set driver ""
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect $gated
-  } else {
-    set port [$block findBTerm "scan_out\[$c\]"]
-    $port disconnect
-    $port connect $gated
-  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$c"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set port [$block findBTerm "scan_out\[$c\]"]
+  $port disconnect
+  set out_net [odb::dbNet_create $block "scan_out_$c"]
+  [$buffer findITerm Y] connect $out_net
+  $port connect $out_net
+  $buffer setDoNotTouch 1
   utl::info FLW 910 "Scan chain $c: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]."
 }
 
