@@ -86,6 +86,46 @@ too narrow for buffers alone.
      - 12,774
      - 342
 
-Not checked here: routed parasitics (see the route record), and the
-balance at the routed tile's views, which the same scripts will give once
-they exist.
+Views with the tile's tree
+--------------------------
+
+The tile's views with its own tree came next (clock pin 2.3 fF, 200 ps of
+insertion at SS and 116 ps at FF, counted into their arcs), and the top
+was built again on them from synthesis. ``post_cts.tcl`` took the tile's
+insertion from the view::
+
+    [INFO FLW-0930] Tile view: tree 200.47307 ps, shortest clock to output 312.34656 ps, balanced at 200.47307 ps.
+    [INFO FLW-0932] Branch clock_zone_west   676 sinks, arrival  986.0 to 1040.9 ps
+    [INFO FLW-0932] Branch clock_gate_feed_3   1 sinks, arrival 1039.3 to 1039.3 ps
+    [INFO FLW-0932] Branch clock_zone_5       24 sinks, arrival 1023.5 to 1029.7 ps
+
+Every register and every tile's registers behind its clock pin now see
+the clock between 986 and 1042 ps at SS, so the insertion delay is about
+1.0 ns with 56 ps of spread. The spine to tile 7 is most of it. Hold
+repair met its 15 ps margin everywhere with 6,308 buffers, half of them
+fewer than before, and setup needed only a handful of moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (func mode, estimated wires)
+     - SS WNS (ps)
+     - SS TNS (ps)
+     - SS hold (ps)
+     - FF WNS (ps)
+     - FF hold (ps)
+   * - placed tile views, after repair
+     - -11.7
+     - -594
+     - +28.2
+     - not run
+     - -50.6
+   * - views with the tile's tree, after repair
+     - +29.7
+     - 0
+     - +22.8
+     - +333.5
+     - +13.0
+
+Not checked here: routed parasitics, which the route record and sign-off
+give.

@@ -36,6 +36,9 @@ The 12,774 hold buffers on the tap inputs stand in the two 6.5 um bands,
 twelve in front of each tap pin, and their pins crowd the router's M2
 there. They exist because of the tile's placed views and go with them.
 
-Not finished at the time of writing: detailed routing (the first
-optimization pass was at 30% with 2,529 violations), the final database,
-GDS and sign-off.
+We stopped this run at 40% of the first optimization pass (2,529
+violations), when the tile's views with its own tree arrived. Their clock
+pin loads its driver with 2.3 fF instead of 805 fF, and they state 200 ps
+of insertion delay at SS (116 ps at FF), counted into their arcs. The
+LEF also gained obstructions on the SLVT layers, so the top is built
+again from synthesis on these views.

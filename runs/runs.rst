@@ -110,3 +110,12 @@ Top (``dtf_top``)
      - not routed
      - not routed
      - +1.3% from hold buffers
+   * - ``dtf_top_clock``
+     - 5b57beb, tile views with its tree
+     - clock tree and repair
+     - +29.7
+     - 0
+     - +13.0
+     - not routed
+     - not routed
+     - +0.7% from hold buffers
