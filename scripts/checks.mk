@@ -51,3 +51,13 @@ check-floorplan-faults:
 
 check-floorplan-faults-top:
 	@$(call check_faults,$(TOP_CHECK_ODB),dtf_top,$(TOP_SCAN))
+
+# CI VIEWS
+# CI takes the tile only through global placement, so the top's synthesis and
+# its early check read tile views estimated from that database.
+tile-ci-views: TILE_VIEW_ODB = $(TILE_RESULTS)/3_3_place_gp.odb
+tile-ci-views: TILE_VIEW_SPEF =
+tile-ci-views:
+	mkdir -p $(TILE_VIEWS)
+	$(call tile_view,slow,WC) && $(call tile_view,typical,TC) && $(call tile_view,fast,BC)
+	$(MAKE) --no-print-directory top-views
