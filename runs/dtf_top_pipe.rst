@@ -68,6 +68,14 @@ back to the legaliser, which moved the farthest one 45 um.
      - 5.6
      - 12,150
      - 192,531
+   * - the same on the tile's views with its tree
+     - +94.7
+     - 0
+     - 52.0
+     - +356.1
+     - 6.1
+     - 12,138
+     - 195,716
 
 The last run needed no repair at all: ``repair_timing`` found no setup
 and no hold violation. It has 1,609 um2 of cells besides the macros, 0.1%
@@ -76,5 +84,7 @@ The worst path now runs from the isolation stage of tile 1 through the
 clamps and the westbound lanes to the capture register of the link bits
 at the west end (+27.4 ps).
 
-Not checked here: the clock tree (recorded with the tree), routed
-parasitics and the tiles_off and shift modes.
+On the tile's views with its tree, tiles_off reads +141.3 ps at SS and
+shift +728.4 ps, with the same hold as func (+52.0 ps at SS, +6.1 ps at
+FF). Not checked here: the clock tree (recorded with the tree) and routed
+parasitics.

@@ -101,6 +101,15 @@ Top (``dtf_top``)
      - 1.10 weighted, placer estimate
      - not routed
      - 1,609 um2 of cells, 959 x 104 um die
+   * - ``dtf_top_pipe``
+     - 5b57beb, tile views with its tree
+     - placement, channel registers held
+     - +94.7
+     - 0
+     - +6.1, ideal clocks
+     - 1.13 weighted, placer estimate
+     - not routed
+     - 1,602 um2 of cells, 959 x 104 um die
    * - ``dtf_top_clock``
      - 5b57beb
      - clock tree and repair
