@@ -42,3 +42,15 @@ pin loads its driver with 2.3 fF instead of 805 fF, and they state 200 ps
 of insertion delay at SS (116 ps at FF), counted into their arcs. The
 LEF also gained obstructions on the SLVT layers, so the top is built
 again from synthesis on these views.
+
+Second run, on the views with the tile's tree
+---------------------------------------------
+
+Global routing of the rebuilt top again left no overflow, at 9.3% of the
+resources and 271,994 um of wire. With 6,308 hold buffers instead of
+12,774, and eight threads, the first detailed routing pass reached 70%
+after 13 minutes with 1,684 violations, against 31 minutes for the whole
+first pass before. The final database, the GDS with the tile's GDS merged
+in, the hand-off set and the sign-off run follow it by ``make top-final``,
+``make top-handoff`` and ``make top-signoff``; their figures were not in
+at the time of writing.
