@@ -737,7 +737,9 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and pass a two-stage synchronizer in
-their own domain. Every register has a synchronous reset.
+their own domain. Every register has a synchronous reset, so a reset acts
+from the third edge of its own clock after the pin falls, and the outputs
+are undefined before the first reset has acted.
 
 .. list-table::
    :header-rows: 1

@@ -235,7 +235,7 @@ module dtf_tb;
   int       rx_frame_id[64];
   int       rx_pos[64];
   int       rx_class[64];
-  longint   ring_reset_at = -10;
+  longint   ring_reset_at = 0;          // the power-on reset reaches the node only after its synchronizer
   longint   ring_reset_end = 12;
   longint   ring_release_at = -100;
   bit       ring_in_reset = 1'b1;
