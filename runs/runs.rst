@@ -68,6 +68,25 @@ Tile (``dtf_tile``)
      -
      -
 
+   * - ``dtf_tile_route``
+     - 6e89f44, 12 terms
+     - placement with stitched chains, ideal clocks
+     - +2.9
+     - 0
+     - -3.8, not yet repaired
+     - 3.01 in 70 tiles, placer estimate
+     - not routed
+     - 4,284 um2, 91.26 um die, 54.0%
+   * - ``dtf_tile_route``
+     - 6e89f44, 12 terms
+     - routed, filled, GDS and a whole sign-off run
+     - -8.0
+     - -54.8
+     - +7.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - 4,462 um2, 56.6%
+
 Top (``dtf_top``)
 -----------------
 
