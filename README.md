@@ -13,7 +13,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Placed top strip](runs/dtf_top_place.png)
 
 The design is **not signed off**. The tile is routed to GDS and has had a
-whole sign-off run, which ends in FAIL on four checks. The top is placed and
+whole sign-off run, which ends in FAIL on slack, electrical and record. The top is placed and
 has its clock tree, and is not yet routed. What is open is listed under
 Status and, item by item, in `signoff/pending`.
 
@@ -82,9 +82,10 @@ Open (`signoff/pending`):
   the slew limit by 8 ps on the scan enable and reset trees, and a port
   buffer on `scan_out`. The stitching script already adds the buffer, which
   takes effect at the next placement.
-- The tile's gate simulation failed on the bench's judgement of
-  `ring_tx_frame` before the power-on reset had passed its synchronizer. The
-  bench and the specification were corrected and the run is to be repeated.
+- The tile's gate simulation first failed on the bench's judgement of
+  `ring_tx_frame` before the power-on reset had passed its synchronizer. With
+  the bench and the specification corrected, all 24 runs pass on the
+  synthesized and the final netlist (`signoff run --only gatesim`).
 - The top is not routed, so it has no GDS, no whole sign-off run, no flat
   timing and no netlist checks on final netlists. The top's scan stitching
   leaves a second driver on each `scan_out`.
