@@ -55,7 +55,7 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks (`.ci/run`): bench, coverage and mutants of both levels, the tile through global placement, early sign-off of both levels, floorplan checks |
+| `bash .ci/run` (also `make test`) | the test command and landing checks: bench, coverage and mutants of both levels, the tile through global placement, early sign-off of both levels, floorplan checks |
 | `make tile-final`, `make top-final` | a level to GDS under `build/`, each stage redone only when its inputs' content changes |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
