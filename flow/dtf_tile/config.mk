@@ -47,3 +47,8 @@ export POST_CTS_TCL = $(TILE_ROOT)/flow/dtf_tile/post_cts.tcl
 # Hold at FF is repaired to 10 ps: the top's flat timing reads a block's hold 4 to 6 ps worse than the block
 # alone, and the rest covers the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 10
+# The first routed tile missed setup at SS by 8 ps on two paths that repair on estimated wires had left at +0.1 ps
+# (tile_rst_n into the configuration registers, and one hub lane register that feeds both edges), and slew by
+# 8 ps on the scan_en and reset trees. Repair therefore aims 20 ps inside the period and 15% inside the slew limit.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15

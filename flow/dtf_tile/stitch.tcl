@@ -86,6 +86,12 @@ for {set c 0} {$c < $chains} {incr c} {
   set out_net [odb::dbNet_create $block "scan_out_$c"]
   [$buffer findITerm Y] connect $out_net
   $port connect $out_net
+  # Supplies first: global_connect skips an instance that is marked do-not-touch.
+  foreach iterm [$buffer getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind eq "POWER"} { $iterm connect [$block findNet VDD] }
+    if {$kind eq "GROUND"} { $iterm connect [$block findNet VSS] }
+  }
   $buffer setDoNotTouch 1
   utl::info FLW 910 "Scan chain $c: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]."
 }

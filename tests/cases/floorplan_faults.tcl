@@ -72,7 +72,7 @@ if {[$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
+  if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base]} continue
   set twin [$db findMaster ${base}SL]
   if {$twin ne "NULL" && [incr count] % 2 == 0} {
     $inst swapMaster $twin
