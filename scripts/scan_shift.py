@@ -4,26 +4,9 @@ import glob
 import os
 import random
 import re
-import signal
 import shutil
-import subprocess
-import sys
-import time
 
-KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-failures = []
-
-
-def judge(name, ok, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
-    if not ok:
-        failures.append(name)
-
-
-def finish():
-    print(f"{'FAIL' if failures else 'PASS'} scan_shift: {len(failures)} failed", flush=True)
-    sys.exit(1 if failures else 0)
+from netlist_sim import Checks, KIT, ROOT, add_arguments, copy_netlist, kit_models, run
 
 
 # NETLIST READING
@@ -355,36 +338,18 @@ def write_mem(path, rows):
             out.write("".join(str(bit) for bit in reversed(row)) + "\n")
 
 
-# On a time-out the whole process group goes, compiler and make included.
-def run(command, log, timeout, cwd):
-    start = time.time()
-    with open(log, "w") as out:
-        process = subprocess.Popen(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            return process.wait(timeout=timeout), time.time() - start
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            return "timeout", time.time() - start
-
-
 def main():
+    checks = Checks("scan_shift")
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--tile-netlist")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--timeout", type=int, default=3600)
+    add_arguments(parser, timeout=3600, tile_netlist="optional")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
 
-    for path in [args.netlist] + ([args.tile_netlist] if args.tile_netlist else []):
-        if not os.path.isfile(path):
-            judge("inputs", False, f"{path} is missing")
-            finish()
+    checks.require([args.netlist] + ([args.tile_netlist] if args.tile_netlist else []))
     print(f"netlist {args.netlist}" + (f", tile {args.tile_netlist}" if args.tile_netlist else ""), flush=True)
 
     # CHAINS FROM THE NETLIST
@@ -394,14 +359,14 @@ def main():
         modules.update(read_modules(args.tile_netlist))
     modules["fakeram_256x64"] = read_modules(os.path.join(ROOT, "sim/fakeram_256x64.v")).get("fakeram_256x64", {"ports": {}})
     if args.top not in modules:
-        judge("inputs", False, f"no module {args.top} in {args.netlist}")
-        finish()
+        checks.judge("inputs", False, f"no module {args.top} in {args.netlist}")
+        checks.finish()
 
     tile_chains = None
     if args.top != "dtf_tile":
         if "dtf_tile" not in modules:
-            judge("inputs", False, "no dtf_tile module in the tile netlist")
-            finish()
+            checks.judge("inputs", False, "no dtf_tile module in the tile netlist")
+            checks.finish()
         tile = Netlist(modules["dtf_tile"], modules, directions)
         tile_chains = {}
         for c in range(8):
@@ -409,7 +374,7 @@ def main():
             if error is None and steps[-1][1] != f"scan_out[{c}]":
                 error = f"ends at {steps[-1][1]}"
             if error:
-                judge(f"tile_chain_{c}", False, error)
+                checks.judge(f"tile_chain_{c}", False, error)
             else:
                 tile_chains[c] = (length, parity)
                 print(f"tile chain {c}: {length} flops, {'inverting' if parity else 'not inverting'}")
@@ -426,7 +391,7 @@ def main():
         tiles = [step[1] for step in steps if step[0] == "tile"]
         in_chains.update(own)
         if error:
-            judge(f"trace_chain_{c}", False, error)
+            checks.judge(f"trace_chain_{c}", False, error)
             chains.append(None)
             continue
         order = ", then tiles " + " ".join(t.replace("u_tile_", "") for t in tiles) if tiles else ""
@@ -436,21 +401,22 @@ def main():
 
     flops = [name for name in netlist.cells if netlist.kind(name) == "flop"]
     outside = [name for name in flops if name not in in_chains]
-    judge("chained_flops", not outside, f"{len(flops) - len(outside)} of {len(flops)} scan flops in the chains"
-          + (f", outside: {', '.join(outside[:3])}" if outside else ""))
+    checks.judge("chained_flops", not outside,
+                 f"{len(flops) - len(outside)} of {len(flops)} scan flops in the chains"
+                 + (f", outside: {', '.join(outside[:3])}" if outside else ""))
 
     request = None
     if args.top == "dtf_top":
         # Synthesis may name a register after the output that it drives.
         for register, output in (("iso_q", "tile_isolate"), ("req_q", "trig_pwr_req")):
             names = sorted(name for name in in_chains if re.match(rf"u_power_seq\.({register}|{output})\b", name))
-            judge(f"chained_{register}", bool(names),
-                  f"{names[0]} is in a chain" if names else f"u_power_seq.{register} is in no chain")
+            checks.judge(f"chained_{register}", bool(names),
+                         f"{names[0]} is in a chain" if names else f"u_power_seq.{register} is in no chain")
         request = "trig_pwr_req" in netlist.ports
 
     if any(chain is None for chain in chains):
         print("simulation skipped: a chain does not trace", flush=True)
-        finish()
+        checks.finish()
 
     # SIMULATION
     os.makedirs(args.work, exist_ok=True)
@@ -461,15 +427,10 @@ def main():
     with open(os.path.join(args.work, "scan_shift_tb.sv"), "w") as out:
         out.write(testbench(args.top, netlist.ports, chains, cycles, bool(request)))
 
-    # The kit's models are RVT only, so the other flavours take them by name.
-    # A stub of the tile or the SRAM in the top's netlist gives way.
     sources = []
     for index, path in enumerate([args.netlist] + ([args.tile_netlist] if args.tile_netlist else [])):
         copy = os.path.join(args.work, f"netlist_{index}.v")
-        text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(path).read())
-        if index == 0 and args.tile_netlist:
-            text = re.sub(r"^module (dtf_tile|fakeram_256x64)\b.*?^endmodule", "", text, flags=re.S | re.M)
-        open(copy, "w").write(text)
+        copy_netlist(path, copy, ["dtf_tile", "fakeram_256x64"] if index == 0 and args.tile_netlist else [])
         sources.append(copy)
     ram = os.path.join(ROOT, "sim/fakeram_256x64.v")
     if args.simulator == "verilator":
@@ -484,41 +445,44 @@ def main():
                  "--top-module", "scan_shift_tb", "-o", "scan_shift_sim"]
         simulate = [os.path.join(obj, "scan_shift_sim")]
     else:
-        kit = sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_*.v"))) + [os.path.join(KIT, "empty.v")]
+        kit = kit_models()
         build = ["iverilog", "-g2012", "-o", "scan_shift.vvp", "-s", "scan_shift_tb"]
         simulate = ["vvp", "-n", "scan_shift.vvp"]
     code, seconds = run(build + ["scan_shift_tb.sv"] + sources + kit + [ram], os.path.join(args.work, "build.log"),
                         args.timeout, args.work)
-    judge("build", code == 0, f"{args.simulator} {'ended with ' + str(code) if code else 'built'} in {seconds:.0f} s, "
-          f"log {args.work}/build.log")
+    checks.judge("build", code == 0,
+                 f"{args.simulator} {'ended with ' + str(code) if code else 'built'} in {seconds:.0f} s, "
+                 f"log {args.work}/build.log")
     if code != 0:
-        finish()
+        checks.finish()
 
     code, seconds = run(simulate, os.path.join(args.work, "sim.log"), args.timeout, args.work)
     log = open(os.path.join(args.work, "sim.log")).read()
-    judge("simulation", code == 0 and "DONE" in log, f"{cycles} shift cycles in {seconds:.0f} s"
-          + ("" if code == 0 else f", ended with {code}"))
+    checks.judge("simulation", code == 0 and "DONE" in log, f"{cycles} shift cycles in {seconds:.0f} s"
+                 + ("" if code == 0 else f", ended with {code}"))
     results = dict((int(c), int(n)) for c, n in re.findall(r"CHAIN (\d+) errors (\d+)", log))
     for c, (length, parity) in enumerate(chains):
         if c not in results:
-            judge(f"chain_{c}", False, "no result")
+            checks.judge(f"chain_{c}", False, "no result")
             continue
         mismatch = re.search(rf"MISMATCH chain {c} (cycle .*)", log)
         if results[c] == 0:
-            judge(f"chain_{c}", True, f"scan_in[{c}] to scan_out[{c}] over {length} flops, 0011 and random patterns "
-                  + ("out inverted" if parity else "out unchanged"))
+            checks.judge(f"chain_{c}", True,
+                         f"scan_in[{c}] to scan_out[{c}] over {length} flops, 0011 and random patterns "
+                         + ("out inverted" if parity else "out unchanged"))
         else:
-            judge(f"chain_{c}", False, f"scan_in[{c}] to scan_out[{c}] over {length} flops, {results[c]} mismatches, "
-                  + f"first at {mismatch.group(1) if mismatch else 'an unlisted cycle'}")
+            checks.judge(f"chain_{c}", False,
+                         f"scan_in[{c}] to scan_out[{c}] over {length} flops, {results[c]} mismatches, "
+                         + f"first at {mismatch.group(1) if mismatch else 'an unlisted cycle'}")
     if request:
         drops = re.search(r"REQUEST drops (\d+)", log)
-        judge("power_request", drops is not None and drops.group(1) == "0",
-              "trig_pwr_req " + ("held at 1 through every shift cycle" if drops and drops.group(1) == "0"
-                                 else f"not 1 in {drops.group(1) if drops else 'unknown'} shift cycles"))
-        if not failures:
+        checks.judge("power_request", drops is not None and drops.group(1) == "0",
+                     "trig_pwr_req " + ("held at 1 through every shift cycle" if drops and drops.group(1) == "0"
+                                        else f"not 1 in {drops.group(1) if drops else 'unknown'} shift cycles"))
+        if not checks.failures:
             print("iso_q and req_q took both values: every chain passed the 0011 pattern intact, "
                   "and the chains through tiles 1 to 7 pass the clamps, which are therefore open")
-    finish()
+    checks.finish()
 
 
 if __name__ == "__main__":
