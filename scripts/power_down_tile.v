@@ -1,26 +1,6 @@
 // Match tile on VDD_TRIG: the netlist behind a supply switch.
 module dtf_tile (
-  input         fab_clk,
-  input         tile_rst_n,
-  input  [63:0] core_tap,
-  input  [63:0] uncore_tap,
-  input  [31:0] hub_west_in,
-  input  [31:0] hub_east_in,
-  output [31:0] hub_west_out,
-  output [31:0] hub_west_en,
-  output [31:0] hub_east_out,
-  output [31:0] hub_east_en,
-  input         ring_in_valid,
-  input         ring_in_frame,
-  input  [7:0]  ring_in_data,
-  output        ring_out_valid,
-  output        ring_out_frame,
-  output [7:0]  ring_out_data,
-  output [7:0]  cond,
-  input         scan_en,
-  input         scan_mode,
-  input  [7:0]  scan_in,
-  output [7:0]  scan_out
+  `include "dtf_tile_ports.vh"
 );
 
   wire          powered = power_down_tb.vdd_trig;
