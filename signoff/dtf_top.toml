@@ -21,7 +21,7 @@ name = "dtf_tile"
 lef = "$tile_views/dtf_tile.lef"
 lib = { slow = "$tile_views/dtf_tile_slow.lib", typical = "$tile_views/dtf_tile_typical.lib", fast = "$tile_views/dtf_tile_fast.lib" }
 gds = "build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds"
-report = "build/signoff_tile/report.json"
+report = "build/signoff/dtf_tile/report.json"
 
 # MODES
 [[mode]]
@@ -123,6 +123,9 @@ reason = "FIFO words, read only after the write pointer that announced them has 
 # The bump map of flow/dtf_top/bump_map.tsv, which scripts/bump_map.tcl
 # writes: three points on each bump's own M9 strap, within its 16 um pad.
 [power]
+# Each SRAM counts with the 3 mW of the power budget, added to the clock
+# and leakage power of its typical-only view, so its share is overstated.
+macro_mw.fakeram_256x64 = 3.0
 # Until the routed tile has its own run, each tile counts with the placed
 # tile's 17.1 mW at the typical corner and default activity, twice the
 # planned density.

@@ -135,7 +135,7 @@ tile-early:
 
 # Sign-off of the routed tile. Mutants and coverage belong to the bench and run with it.
 tile-signoff: tile-final
-	cd $(ROOT) && signoff run signoff/dtf_tile.toml -j 8 --out $(ROOT)/build/signoff_tile
+	cd $(ROOT) && signoff run signoff/dtf_tile.toml -j 8 --out $(ROOT)/build/signoff/dtf_tile
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/stamps

@@ -69,6 +69,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(TOP_ROOT)/sdc/dtf_top/func.sdc
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Setup is repaired 20 ps inside the period and slew 15% inside the limit,
+# which the routed tile showed to be the step from estimated to extracted
+# wires.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
 
 # ROUTING
 # Timing is repaired once the tree is built. A second round on global

@@ -57,16 +57,60 @@ proc output_net {inst} {
   return $net
 }
 
+# The net that the port leaves keeps the RTL's tie and the port buffer
+# that the flow put behind it. With no load left they go too, or the
+# netlist would drive the port's name twice.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {[string match TIE* $master]} {
+      set next NULL
+    } else {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc gate_output {index from_net} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$port getNet]
   $port disconnect
-  set net [odb::dbNet_create $block "scan_out_gated_$index"]
-  $port connect $net
+  if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
   [$gate findITerm A] connect $from_net
   [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-  [$gate findITerm Y] connect $net
+  [$gate findITerm Y] connect $gated
+
+  # Port buffer, kept from timing repair, which would otherwise take it out.
+  # Its supplies are joined here, since global_connect skips a kept cell.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  set net [odb::dbNet_create $block "scan_out_$index"]
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+  foreach iterm [$buffer getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind eq "POWER"} { $iterm connect [$block findNet VDD] }
+    if {$kind eq "GROUND"} { $iterm connect [$block findNet VSS] }
+  }
+  $buffer setDoNotTouch 1
 }
 
 # REGISTERS BY CLOCK

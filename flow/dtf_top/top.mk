@@ -27,17 +27,19 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TILE_FINAL_GDS := $(ROOT)/build/dtf_tile/results/asap7/dtf_tile/base/6_final.gds
 
+# Only views whose content changed are copied, so that the flow's own
+# date checks don't redo the top for a rewritten but equal view.
+TILE_VIEWS_BUILT ?= $(ROOT)/build/dtf_tile/views
 top-views:
 	mkdir -p $(TOP_VIEWS)
-	cp $(ROOT)/build/dtf_tile/views/dtf_tile.lef $(ROOT)/build/dtf_tile/views/dtf_tile_*.lib $(TOP_VIEWS)/
-	if [ -f $(TILE_FINAL_GDS) ]; then cp $(TILE_FINAL_GDS) $(TOP_VIEWS)/dtf_tile.gds; fi
+	for view in $(TILE_VIEWS_BUILT)/dtf_tile.lef $(TILE_VIEWS_BUILT)/dtf_tile_*.lib; do \
+	  cmp -s $$view $(TOP_VIEWS)/$$(basename $$view) || cp $$view $(TOP_VIEWS)/ || exit 1; \
+	done
+	if [ -f $(TILE_FINAL_GDS) ]; then cmp -s $(TILE_FINAL_GDS) $(TOP_VIEWS)/dtf_tile.gds || cp $(TILE_FINAL_GDS) $(TOP_VIEWS)/dtf_tile.gds; fi
 
 top-synth: $(if $(TOP_REV),$(TOP_RTL_ROOT))
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
 
-# Placement ends with a round of timing repair on the placed cells.
-top-place: top-synth
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" place place_repair_timing
 
 $(TOP_WORK)/rtl/%:
 	mkdir -p $@ && git -C $(ROOT) archive $* rtl design.json designs/dtf_tile.json | tar -x -C $@
@@ -103,17 +105,27 @@ else \
 fi
 endef
 
-.PHONY: top-cts top-route top-final top-handoff top-signoff top-placed
+TOP_RTL := $(addprefix $(TOP_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_RTL_ROOT)/design.json"))["files"]))'))
 
-# Placement counts by the content of its repaired database.
-top-placed:
-	$(call top_stage,place,,$(TOP_RESULTS)/3_6_place_repair_timing.odb,true)
+.PHONY: top-cts top-route top-final top-handoff top-signoff
+
+# Synthesis and placement, which ends with a round of timing repair on the
+# placed cells. The flow's hooks are not among its own date checks, so a
+# changed input clears the floorplan and placement first.
+TOP_PLACE_HOOKS := config.mk outline.tcl anchors.tcl macros.tcl scan.tcl tapcell.tcl pdn.tcl post_pdn.tcl pins.tcl pre_place.tcl \
+  stitch.tcl post_place.tcl rc.tcl
+top-place: top-views
+	$(call top_stage,place,,$(TOP_RTL) $(TOP_RTL_ROOT)/design.json $(TOP_RTL_ROOT)/designs/dtf_tile.json \
+	  $(addprefix $(TOP_FLOW_DIR)/,$(TOP_PLACE_HOOKS)) $(TOP_SDCS) \
+	  $(TOP_VIEWS)/dtf_tile.lef $(TOP_VIEWS)/dtf_tile_slow.lib $(TOP_VIEWS)/dtf_tile_fast.lib, \
+	  $(TOP_ORFS) clean_floorplan clean_place && \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth && \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" place place_repair_timing)
 
 # The tree starts from the repaired placement, which the stock flow would
 # leave aside.
-top-cts: top-placed
-	$(call top_stage,cts,place,$(addprefix $(TOP_FLOW_DIR)/,config.mk clock.tcl post_cts.tcl rc.tcl) $(TOP_SDCS) \
-	  $(TOP_VIEWS)/dtf_tile.lef $(TOP_VIEWS)/dtf_tile_slow.lib $(TOP_VIEWS)/dtf_tile_fast.lib, \
+top-cts: top-place
+	$(call top_stage,cts,place,$(addprefix $(TOP_FLOW_DIR)/,clock.tcl post_cts.tcl), \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts)
 
 # Global and detailed route up to M7, then fill cells
@@ -148,4 +160,4 @@ top-handoff: top-final
 # The routed top with the tile's views and GDS. Mutants and coverage belong
 # to the bench and run with it.
 top-signoff: top-final
-	cd $(ROOT) && signoff run signoff/dtf_top.toml -j 8 --out $(ROOT)/build/signoff_top
+	cd $(ROOT) && signoff run signoff/dtf_top.toml -j 8 --out $(ROOT)/build/signoff/dtf_top
