@@ -24,8 +24,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Liberty lists by corner, read from the platform
 tile_libs = $$($(TILE_ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-ci tile-views tile-handoff \
-  tile-report tile-early tile-signoff tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-ci tile-views tile-handoff \
+  tile-report tile-early tile-signoff tile-picture tile-clean
 
 # CONTENT STAMPS
 # A fresh checkout dates every file anew, so a stage is redone when the content of its inputs changes, not
@@ -68,9 +68,22 @@ tile-route: tile-cts
 	$(call tile_stage,route,cts,, \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-route)
 
+# Slew ECO on the routed database, with fill cells in place. The first run
+# from these hooks left 8 scan enable pins of one configuration bank 2 ps
+# over the limit at FF after extraction.
+tile_eco = cd $(ROOT) && ECO_SLOW_LIBS="$(call tile_libs,WC)" ECO_FAST_LIBS="$(call tile_libs,BC)" \
+  ECO_IN=$(TILE_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TILE_RESULTS)/5_route.odb ECO_SDC=sdc/dtf_tile/func.sdc \
+  ECO_SPEF=$(TILE_WORK)/eco.spef ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  openroad -no_init -exit flow/common/eco_slew.tcl > $(TILE_WORK)/eco.log 2>&1
+
+tile-eco: tile-route
+	$(call tile_stage,eco,route,$(ROOT)/flow/common/eco_slew.tcl $(wildcard $(ROOT)/sdc/dtf_tile/*.sdc), \
+	  $(tile_eco) && grep FLW-095 $(TILE_WORK)/eco.log)
+
 # Final database, netlist, SPEF and GDS
-tile-final: tile-route
-	$(call tile_stage,final,route,, \
+tile-final: tile-eco
+	$(call tile_stage,final,eco,, \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds)
 
 # CI
@@ -132,6 +145,11 @@ tile-report:
 
 tile-early:
 	cd $(ROOT) && signoff run signoff/dtf_tile.toml --early $(TILE_RESULTS)/3_place.odb --out $(ROOT)/build/signoff_tile_early
+
+# Picture of the routed tile for the run records
+tile-picture:
+	PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_BOXES=$(TILE_WORK)/boxes_route.tsv openroad -no_init -exit flow/dtf_tile/picture.tcl
+	python3 flow/dtf_tile/picture.py $(TILE_WORK)/boxes_route.tsv runs/dtf_tile_route.png 720
 
 # Sign-off of the routed tile. Mutants and coverage belong to the bench and run with it.
 tile-signoff: tile-final
