@@ -2,6 +2,9 @@
 # Drivers of pins over the slew target take the next faster threshold
 # voltage of the same cell. The flavors share footprint and pins, so the
 # routing stays as it is and only fill, netlist and GDS are written again.
+# Extraction rewrites the wires it reads and lost three M2 shapes of the
+# GDS, so this session only writes the list of swaps, and eco_apply.tcl
+# makes them on the unextracted database.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -30,6 +33,7 @@ proc pins_over {target} {
 # again after each.
 set target $::env(ECO_SLEW_PS)
 set swapped 0
+set ::original {}
 for {set round 1} {$round <= 3} {incr round} {
   set over [pins_over $target]
   utl::info FLW 950 "Round $round: [llength $over] pins over $target ps."
@@ -53,6 +57,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set twin [[ord::get_db] findMaster $base[expr {$flavor eq "R" ? "L" : "SL"}]]
     if {$twin eq "NULL"} continue
+    if {![dict exists $::original $name]} { dict set ::original $name $master }
     $inst swapMaster $twin
     utl::info FLW 952 "$name: $master to [$twin getName]."
     incr changed
@@ -66,4 +71,11 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $left] 0 9] {
   utl::warn FLW 953 "Still over the limit: [lindex $entry 0] [format %.1f [lindex $entry 1]] ps."
 }
 utl::info FLW 954 "Swapped $swapped drivers, [llength $left] pins over $::env(ECO_SLEW_LIMIT_PS) ps."
-write_db $::env(ECO_OUT)
+
+set list [open $::env(ECO_SWAPS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $::original [$inst getName]] && [dict get $::original [$inst getName]] ne [[$inst getMaster] getName]} {
+    puts $list [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $list

@@ -73,12 +73,13 @@ tile-route: tile-cts
 # over the limit at FF after extraction.
 tile_eco = cd $(ROOT) && ECO_SLOW_LIBS="$(call tile_libs,WC)" ECO_FAST_LIBS="$(call tile_libs,BC)" \
   ECO_IN=$(TILE_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TILE_RESULTS)/5_route.odb ECO_SDC=sdc/dtf_tile/func.sdc \
-  ECO_SPEF=$(TILE_WORK)/eco.spef ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 \
+  ECO_SPEF=$(TILE_WORK)/eco.spef ECO_SWAPS=$(TILE_WORK)/eco_swaps.txt ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-  openroad -no_init -exit flow/common/eco_slew.tcl > $(TILE_WORK)/eco.log 2>&1
+  sh -c 'openroad -no_init -exit flow/common/eco_slew.tcl && openroad -no_init -exit flow/common/eco_apply.tcl' \
+  > $(TILE_WORK)/eco.log 2>&1
 
 tile-eco: tile-route
-	$(call tile_stage,eco,route,$(ROOT)/flow/common/eco_slew.tcl $(wildcard $(ROOT)/sdc/dtf_tile/*.sdc), \
+	$(call tile_stage,eco,route,$(ROOT)/flow/common/eco_slew.tcl $(ROOT)/flow/common/eco_apply.tcl $(wildcard $(ROOT)/sdc/dtf_tile/*.sdc), \
 	  $(tile_eco) && grep FLW-095 $(TILE_WORK)/eco.log)
 
 # Final database, netlist, SPEF and GDS
