@@ -87,6 +87,16 @@ Tile (``dtf_tile``)
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - 4,462 um2, 56.6%
 
+   * - ``dtf_tile_signoff``
+     - 6e89f44, 12 terms
+     - routed with repair margins, slew ECO, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - 4,462 um2, 56.2%
+
 Top (``dtf_top``)
 -----------------
 

@@ -126,10 +126,6 @@ reason = "FIFO words, read only after the write pointer that announced them has 
 # Each SRAM counts with the 3 mW of the power budget, added to the clock
 # and leakage power of its typical-only view, so its share is overstated.
 macro_mw.fakeram_256x64 = 3.0
-# Until the routed tile has its own run, each tile counts with the placed
-# tile's 17.1 mW at the typical corner and default activity, twice the
-# planned density.
-macro_mw.dtf_tile = 17.1
 sources.VDD = [
   ["M9", 28.540, 21.11], ["M9", 28.540, 27.11], ["M9", 28.540, 33.11],
   ["M9", 78.540, 71.11], ["M9", 78.540, 77.11], ["M9", 78.540, 83.11],
