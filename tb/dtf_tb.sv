@@ -2163,6 +2163,8 @@ module dtf_tb;
   task automatic test_sequencer();
     longint origin;
     int     count;
+    int     held_b[$];
+    int     held_flush[$];
 
     power_up();
     note("tile 5: a is core tap 1 (term 0), b is core tap 2 (term 1); each sequencer gets a and b");
@@ -2241,6 +2243,21 @@ module dtf_tb;
     taps_random = 1'b1;
     wait_fab(1500);
     taps_random = 1'b0;
+
+    note("ordering window 255 on each sequencer in turn, b held through every count");
+    for (int n = 1; n <= 256; n++) begin
+      held_b.push_back(n);
+      if (n <= 255)
+        held_flush.push_back(n + 7);
+    end
+    for (int s = 0; s < 4; s++) begin
+      post_tile(5, SEQ_CTRL + 4 * s, 8'h01);
+      post_tile(5, SEQ_WINDOW + 4 * s, 8'd255);
+      post_top(REC_ENABLE + 5, 8'(1 << (2 * s)));
+      drain();
+      sequence_case('{0}, held_b, held_flush, $sformatf("sequencer %0d, window 255, b held", s));
+    end
+    post_top(REC_ENABLE + 5, 8'hFF);
 
     note("every tile as tile 5, each sequencer in each mode in turn, read through the capture");
     for (int t = 0; t < TILES; t++) begin
