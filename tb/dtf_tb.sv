@@ -1042,6 +1042,34 @@ module dtf_tb;
     pulse('{tap_index(1, 70)}, '{0}, 1, origin);
     check_flush(origin, 9, 1, "near hub source, s = 0");
 
+    note("hub source through every compensation delay: tile 2 drives lane 13 westward, tile 1 takes it, s = 0");
+    post_tile(2, HSEL_BASE + 26, 8'd33);
+    post_tile(2, HCTL_BASE + 26, 8'h02);
+    post_tile(1, HCTL_BASE + 26, 8'h04);
+    arm_condition(1, 4, 4, 4, 128 + 13);
+    post_top(REC_ENABLE + 0, 8'h00);
+    post_top(REC_ENABLE + 1, 8'h10);
+    for (int k = 0; k < 8; k++) begin
+      post_tile(1, DELAY_BASE + 128 + 13, 8'(k));
+      drain();
+      wait_fab(40);
+      pulse('{tap_index(2, 33)}, '{0}, 1, origin);
+      check_flush(origin, 9 + k, 1, $sformatf("hub source, delay %0d", k));
+    end
+
+    note("tile 0 match input 30 takes each uncore tap in turn");
+    arm_condition(0, 5, 5, 30, 64);
+    post_top(REC_ENABLE + 1, 8'h00);
+    post_top(REC_ENABLE + 0, 8'h20);
+    for (int i = 0; i < 64; i++) begin
+      if (i > 0)
+        post_tile(0, XSEL_BASE + 30, 8'(64 + i));
+      drain();
+      wait_fab(10);
+      pulse('{tap_index(0, 64 + i)}, '{0}, 1, origin);
+      check_flush(origin, 7, 1, $sformatf("input 30 from uncore tap %0d", i));
+    end
+
     note("alignment: local core tap 20 with delay 2 + s = 4 against the far-end lane");
     post_tile(0, XSEL_BASE + 2, 8'd20);
     post_tile(0, DELAY_BASE + 20, 8'd4);
