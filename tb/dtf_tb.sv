@@ -1558,15 +1558,19 @@ module dtf_tb;
   endtask
 
   // BIST
+  // With +sram_stuck both SRAM models hold one cell at 1, which March C- must
+  // report in both fail bits.
   task automatic run_bist(string what);
     bit [7:0] value;
+    bit [1:0] fails;
+    fails = $test$plusargs("sram_stuck") ? 2'b11 : 2'b00;
     top_write(BIST_CTRL, 8'h01);
     top_read(BIST_STATUS, value);
-    if (value[1:0] != 2'b01)
+    if (value[3:0] != 4'b0001)
       fail($sformatf("%s: BIST_STATUS %02h just after START", what, value));
     poll_top(BIST_STATUS, 8'h03, 8'h02, 200, what, value);
-    if (value[3:2] != 2'b00)
-      fail($sformatf("%s: BIST_STATUS %02h, an SRAM failed", what, value));
+    if (value[3:2] != fails)
+      fail($sformatf("%s: BIST_STATUS %02h, expected fail bits %02b", what, value, fails));
   endtask
 
   task automatic test_bist();
