@@ -43,8 +43,9 @@ Clocks and resets
 - ``fab_clk`` (1.176 ns) enters at the west edge and is distributed along the
   strip by the block's own tree. Port budgets count from the mean arrival of
   the clock at the port registers, so the chip must balance the neighbouring
-  logic's clock to the block's insertion delay. The insertion delay is given
-  in the routed top's run record once the tree is built.
+  logic's clock to the block's insertion delay, about 1.05 ns at SS from
+  the clock pin to the registers of the routed top, with every branch
+  within 80 ps (``runs/dtf_top_signoff.rst``).
 - ``ring_clk`` (5 ns) is asynchronous to ``fab_clk`` and is used only by the
   ring node at the west end.
 - ``fab_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be

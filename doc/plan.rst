@@ -246,8 +246,7 @@ is balanced against the insertion delay of the tile view, west-end port
 registers included. Port budgets count from the mean clock arrival at the
 registers, and port registers must lie within 5% of the period (59 ps) of
 that mean, so the insertion delay does not eat the port budgets. The
-insertion delay is published in the integration notes once the trees are
-built. ``ring_clk`` is local to the ring node at the west end.
+routed top's insertion delay is given in the integration notes. ``ring_clk`` is local to the ring node at the west end.
 
 Timing budgets
 --------------

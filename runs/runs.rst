@@ -157,3 +157,12 @@ Top (``dtf_top``)
      - not routed
      - not routed
      - +0.7% from hold buffers
+   * - ``dtf_top_signoff``
+     - 6e89f44, signed off tile views
+     - routed, filled, GDS with the tile's, a whole sign-off run
+     - -69.5
+     - -469
+     - -16.2 at 329 tap inputs
+     - 0 at global route
+     - 1 router marker (M4 beside ``u_sram_b``)
+     - 959 x 104 um die, 8,347 hold buffers

@@ -55,9 +55,12 @@ power-down: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NET
 # One corner a session. The tile's SPEF is read once for each copy.
 FLAT_SDC ?= sdc/dtf_top/func.sdc
 flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
+# Sign-off names its parasitics by its own corners.
+flat_rc_slow := SS
+flat_rc_fast := FF
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call tile_libs,$(2)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
 	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(5) \
-	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(1))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(1))" \
+	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(flat_rc_$(1)))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(flat_rc_$(1)))" \
 	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 flat-timing: flat-timing-slow flat-timing-fast

@@ -38,10 +38,10 @@ sdc = ["sdc/dtf_top/shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow turns every register into a scan flop after synthesis, stitches the top's segments into the tiles' chains in the layout, and gates each scan output with scan_mode"
+reason = "the flow turns every register into a scan flop after synthesis, stitches the top's segments into the tiles' chains in the layout, so tile 0's scan inputs take the top chains' last flops in place of the RTL's tie and are held at the tie's 0 for the comparison, and gates each scan output with scan_mode"
 
 # PORT BUDGETS IN SHIFT
 # Shift keeps the functional port delays against the 10 ns clocks.
@@ -92,12 +92,6 @@ modes = ["func", "tiles_off"]
 reason = "each reset pin enters only its own two-stage reset synchronizer, u_fab_reset_sync or u_ring_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["fab_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are links of the scan chains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["trig_pwr_good"]
 to = ["u_power_seq.u_good_sync.stage1"]
@@ -111,8 +105,8 @@ reason = "the ring node's reset handshake levels between its fab_clk and ring_cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_request_fifo.write_gray*", "u_ring_node.u_request_fifo.read_gray*", "u_ring_node.u_answer_fifo.write_gray*", "u_ring_node.u_answer_fifo.read_gray*",
-        "u_ring_node.u_request_fifo.write_binary*", "u_ring_node.u_request_fifo.read_binary*", "u_ring_node.u_answer_fifo.write_binary*", "u_ring_node.u_answer_fifo.read_binary*"]
-reason = "Gray-coded FIFO pointers, a synchronizer for each bit; synthesis merges the top Gray bit with the top binary bit, so that register also crosses"
+        "u_ring_node.u_answer_fifo.read_binary*"]
+reason = "Gray-coded FIFO pointers, a synchronizer for each bit; synthesis merges the answer FIFO's top Gray read bit with its top binary bit, so that register also crosses"
 
 [[crossing]]
 scheme = "qualified"

@@ -29,7 +29,8 @@ tile_libs = $$($(TILE_ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB
 
 # CONTENT STAMPS
 # A fresh checkout dates every file anew, so a stage is redone when the content of its inputs changes, not
-# their dates. Each stage keeps a hash of the stage before it and of the files that it reads.
+# their dates. Each stage keeps a hash of the stage before it and of the files that it reads. Synthesis reads
+# the RTL files that designs/dtf_tile.json lists, not the rest of that file, which also holds the bench's runs.
 TILE_STAMPS := $(TILE_WORK)/stamps/$(TILE_VARIANT)
 TILE_RTL := $(addprefix $(TILE_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_RTL_ROOT)/designs/dtf_tile.json"))["files"]))'))
 TILE_FLOW := $(ROOT)/flow/dtf_tile
@@ -46,7 +47,7 @@ endef
 
 # STAGES
 tile-synth: $(if $(TILE_REV),$(TILE_RTL_ROOT))
-	$(call tile_stage,synth,,$(TILE_RTL) $(TILE_RTL_ROOT)/designs/dtf_tile.json $(TILE_FLOW)/config.mk \
+	$(call tile_stage,synth,,$(TILE_RTL) $(TILE_FLOW)/config.mk \
 	  $(addprefix $(ROOT)/sdc/dtf_tile/,flow.sdc clock.sdc drive.sdc ports.sdc), \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 

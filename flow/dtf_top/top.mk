@@ -111,11 +111,12 @@ TOP_RTL := $(addprefix $(TOP_RTL_ROOT)/,$(shell python3 -c 'import json; print("
 
 # Synthesis and placement, which ends with a round of timing repair on the
 # placed cells. The flow's hooks are not among its own date checks, so a
-# changed input clears the floorplan and placement first.
+# changed input clears the floorplan and placement first. Of design.json
+# only the RTL files it lists count, since it also holds the bench's runs.
 TOP_PLACE_HOOKS := config.mk outline.tcl anchors.tcl macros.tcl scan.tcl tapcell.tcl pdn.tcl post_pdn.tcl pins.tcl pre_place.tcl \
   stitch.tcl post_place.tcl rc.tcl
 top-place: top-views
-	$(call top_stage,place,,$(TOP_RTL) $(TOP_RTL_ROOT)/design.json $(TOP_RTL_ROOT)/designs/dtf_tile.json \
+	$(call top_stage,place,,$(TOP_RTL) \
 	  $(addprefix $(TOP_FLOW_DIR)/,$(TOP_PLACE_HOOKS)) $(TOP_SDCS) \
 	  $(TOP_VIEWS)/dtf_tile.lef $(TOP_VIEWS)/dtf_tile_slow.lib $(TOP_VIEWS)/dtf_tile_fast.lib, \
 	  $(TOP_ORFS) clean_floorplan clean_place && \

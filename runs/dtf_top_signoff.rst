@@ -1,0 +1,110 @@
+Top routed and run through sign-off
+===================================
+
+The top was built from synthesis at RTL 6e89f44 on the views of the signed
+off tile (``dtf_tile_signoff``) with ``make top-final top-handoff`` on eight
+threads, from three changes to the flow of ``dtf_top_clock``:
+
+- The scan stitching takes the RTL's tie and the flow's port buffer off the
+  old net of each ``scan_out``, which drove the port a second time in the
+  written netlist, and puts a kept BUFx2 with joined supplies at each port.
+- Repair aims 20 ps inside the period and 15% inside the slew limit, as the
+  tile's does.
+- Each SRAM counts 3 mW in the power and IR checks, and each tile its own
+  run's 3.99 mW.
+
+Tree and routing
+----------------
+
+``post_cts.tcl`` read the routed tile's insertion from its view and brought
+every branch within 80 ps (1,012 to 1,092 ps at SS)::
+
+    [INFO FLW-0930] Tile view: tree 245.72084 ps, shortest clock to output 349.91934 ps, balanced at 245.72084 ps.
+    [INFO FLW-0932] Branch clock_zone_west   967 sinks, arrival 1011.8 to 1069.2 ps
+    [INFO FLW-0932] Branch clock_zone_4       24 sinks, arrival 1085.9 to 1092.0 ps
+
+Hold repair on the tap inputs took 8,347 buffers and stopped at +1.0 ps,
+short of its 15 ps margin (RSZ-0064), with setup at +21.3 ps on estimated
+wires. Global routing left no overflow (M2 at 17%, 273,702 um of wire).
+Detailed routing took 51 minutes and ended with one marker that it kept
+through its last passes, an M4 wire of ``sram_rdata_a[0]`` 24 nm from the
+top corner of ``u_sram_b``::
+
+    Number of violations = 3308.
+    Number of violations = 355.
+    Number of violations = 177.
+    Number of violations = 4.
+    ...
+    Number of violations = 1.
+
+A rehearsal on the tile's clock-tree views and a try with the HB delay
+cells freed for hold repair came first. With the delay cells, hold repair
+stopped at -24 ps after six buffers (RSZ-0064), so the stock buffers stay.
+
+Sign-off run
+------------
+
+``signoff run signoff/dtf_top.toml -j 6`` on this database passed lock,
+size, structure, design, placement, parasitics, corners, grid, coverage,
+macros, bench, lvs, power, exceptions, constrained, sdc, ir and gatesim.
+It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack, setup at SS
+     - -69.5 ps, 16 endpoints, TNS -469 ps (func); -54.2 ps (``tiles_off``)
+     - ``u_control_pipe.isolate_q[3]`` to ``u_hub_link.east_stage_5_6_q[16]``, a long wire that placement estimates read short
+   * - slack, hold at FF
+     - -16.2 ps, 329 tap inputs, TNS -1,886 ps
+     - hold repair stopped at +1.0 ps on estimated wires, and extraction took the rest
+   * - slack, hold at SS
+     - -9.1 ps on 4 scan paths
+     - ``u_capture.entry_link_q[28]`` to ``u_top_regs.cap_trig[44]`` SI
+   * - electrical, slew
+     - 133 pins at SS up to 483 ps (limit 320)
+     - long nets that were buffered for estimated wires only, and no repair after global routing
+   * - clocks
+     - slew 74.7 ps on 4 pins at TT (limit 60); port skew 63 to 68 ps on ``bypass_data[36]`` (limit 58.8)
+     - one leaf of ``clock_zone_7`` spans 72 um, and one port register sits late on ``clock_zone_4``
+   * - routing
+     - 1 M4 spacing marker
+     - the router's last marker beside ``u_sram_b``
+   * - equiv, rtl
+     - ``u_tile_0/scan_in[0]`` to ``[7]`` differ
+     - the stitching rewires tile 0's scan inputs from the RTL's tie to the top chains
+   * - crossings
+     - 2 entries match nothing
+     - a reset entry for ``shift``, which is not searched, and pointer names that synthesis no longer merges
+
+The configuration was corrected for the last two rows: tile 0's scan
+inputs are held at the tie's 0 for the comparison under ``[[inserted]]``,
+and the crossing entries were trimmed. ``--only equiv`` and ``--only
+crossings`` then passed on the same database.
+
+Own checks on the final netlists
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, tile (``make scan-shift-tile``)
+     - pass, 8 chains of 517 with 0011 and random patterns
+   * - scan shift, top with eight tile netlists (``make scan-shift-top``)
+     - pass, chains 0 to 7 of 4,302 to 4,305 flops and chain 8 of 457, isolation and power-request registers flushed with both values
+   * - four-state simulation (``make xprop``)
+     - pass, 14 control outputs known in every cycle after reset
+   * - flat timing at SS (``make flat-timing-slow``), 276,189 instances
+     - setup -70 ps (TNS -631 ps), hold -9 ps
+   * - flat timing at FF (``make flat-timing-fast``)
+     - setup +282 ps, hold -11 ps (TNS -59 ps)
+
+Flat timing finds the same setup path as the top's own run. At FF it
+reads hold 5 ps better than the top does on the tile's views, and on far
+fewer endpoints, since the views keep the tile's worst clock arrival for
+every tap input.
