@@ -43,9 +43,9 @@ Clocks and resets
 - ``fab_clk`` (1.176 ns) enters at the west edge and is distributed along the
   strip by the block's own tree. Port budgets count from the mean arrival of
   the clock at the port registers, so the chip must balance the neighbouring
-  logic's clock to the block's insertion delay, about 1.05 ns at SS from
-  the clock pin to the registers of the routed top, with every branch
-  within 80 ps (``runs/dtf_top_signoff.rst``).
+  logic's clock to the block's insertion delay. In the routed top the
+  clock reaches the port registers 0.96 ns after the pin at SS on average,
+  0.68 ns at TT and 0.51 ns at FF (``runs/dtf_top_signoff.rst``).
 - ``ring_clk`` (5 ns) is asynchronous to ``fab_clk`` and is used only by the
   ring node at the west end.
 - ``fab_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be

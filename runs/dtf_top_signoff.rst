@@ -44,10 +44,24 @@ stopped at -24 ps after six buffers (RSZ-0064), so the stock buffers stay.
 Sign-off run
 ------------
 
-``signoff run signoff/dtf_top.toml -j 6`` on this database passed lock,
-size, structure, design, placement, parasitics, corners, grid, coverage,
-macros, bench, lvs, power, exceptions, constrained, sdc, ir and gatesim.
-It failed:
+``signoff run signoff/dtf_top.toml -j 6`` on this database took 81
+minutes and passed 22 checks: lock, size, structure, design, placement,
+parasitics, corners, grid, coverage, macros, bench, lvs, power, exceptions,
+constrained, sdc, ir, gatesim, mutants, drc, levels (the tile's run says
+PASS) and goals::
+
+    drop/VDD_TRIG  0.315 % (at most 2), 2.2 mV at u_tile_1
+    drop/VDD       1.4439 % (at most 2), 10.1 mV at u_sram_a.u_macro
+    drop/VSS       0.94971 % (at most 2), 6.65 mV at u_sram_b.u_macro
+    power total    47.23 mW on the run test=workload, mode func, corner TT
+    port_skew/func/SS/fab_clk 0.049177 ns (at most 0.0588), mean 0.9625
+    SIGNOFF FAIL dtf_top (not signed off): 22 passed; failed: equiv, rtl, crossings, routing, slack, clocks, electrical, record
+
+The drop and power figures rest on the SRAMs' typical-only view and the
+3 mW budget for each, so they are estimates. The clock reaches the port
+registers 0.96 ns after the pin at SS on average. Both levels hold 229,949
+cells. Record failed because ``runs/signoff.csv`` had no row for the top.
+The other failures:
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +122,21 @@ Flat timing finds the same setup path as the top's own run. At FF it
 reads hold 5 ps better than the top does on the tile's views, and on far
 fewer endpoints, since the views keep the tile's worst clock arrival for
 every tap input.
+
+Timing ECO, tried and stopped
+-----------------------------
+
+An ECO on the routed database with fill cells was written and tried twice.
+It read an extraction of the database, ran repair_design with the 15% slew
+margin and repair_timing for setup on those wires inside an incremental
+global route, removed the wires of every net whose pins were added,
+resized or moved, and routed those again, with the marker's net routed
+again under a small obstruction over the marker. The first try also
+repaired hold, with 1,215 more buffers on the tap inputs. Repair alone met
+its targets (setup +21.7 ps, hold +8.8 ps, 154 slew buffers), but the
+router's first pass over the changes grew to about 3,000 markers, where
+legalization had moved cells under the wires of untouched nets. Neither
+try could have finished with a sign-off run in this pass, so both were
+stopped, the flow has no ECO stage at the top, and the database above is
+the one without it. Removing the wires of the nets next to moved cells as
+well, and repairing hold with fewer, larger delays, are the next steps.
