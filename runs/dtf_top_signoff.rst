@@ -132,8 +132,9 @@ margin and repair_timing for setup on those wires inside an incremental
 global route, removed the wires of every net whose pins were added,
 resized or moved, and routed those again, with the marker's net routed
 again under a small obstruction over the marker. The first try also
-repaired hold, with 1,215 more buffers on the tap inputs. Repair alone met
-its targets (setup +21.7 ps, hold +8.8 ps, 154 slew buffers), but the
+repaired hold, with 1,215 more buffers on the tap inputs. Repair reported
+its targets met (setup +21.7 ps, hold +8.8 ps, 154 slew buffers), though
+with no wire estimate for the nets it added, and the
 router's first pass over the changes grew to about 3,000 markers, where
 legalization had moved cells under the wires of untouched nets. Neither
 try could have finished with a sign-off run in this pass, so both were

@@ -43,7 +43,7 @@ miss is listed with its figure in `signoff/pending` and under Status.
 | Throughput | 8 snapshots a cycle | 8.0 | bench `+test=workload` |
 | Flush latency | 7 cycles local, 11 far-end | 7 and 11 | bench `+test=latency` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, tile 30 and 19 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | top 99.2% and 99.0%, tile 100% | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, tile 100% | `signoff run --only coverage` |
 | Scan shift on the final netlists | every chain flushes | pass at both levels | `make scan-shift` |
 | Four-state simulation of the final top | control outputs known after reset | pass | `make xprop` |
 | Power-down simulation | every top output known, full signature load | pass on the final netlists | `make power-down` |
