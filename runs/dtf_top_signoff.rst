@@ -96,8 +96,16 @@ The other failures:
 
 The configuration was corrected for the last two rows: tile 0's scan
 inputs are held at the tie's 0 for the comparison under ``[[inserted]]``,
-and the crossing entries were trimmed. ``--only equiv`` and ``--only
-crossings`` then passed on the same database.
+and the crossing entries were trimmed.
+
+A second whole run with the corrected configuration, the rows of
+``signoff/pending`` and ``--record`` (``build/signoff/dtf_top_open``)
+passed 25 checks, equiv, rtl and crossings among them, and wrote the top's
+figures to ``runs/signoff.csv``. Every check that failed there is on the
+pending list, and mutants caught 28 of 30 and 19 of 20 with the bench's
+new checks::
+
+    SIGNOFF OPEN dtf_top (not signed off): 25 passed; open: routing, slack, clocks, electrical
 
 Own checks on the final netlists
 --------------------------------

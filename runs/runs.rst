@@ -159,7 +159,7 @@ Top (``dtf_top``)
      - +0.7% from hold buffers
    * - ``dtf_top_signoff``
      - 6e89f44, signed off tile views
-     - routed, filled, GDS with the tile's, a whole sign-off run
+     - routed, filled, GDS with the tile's, SIGNOFF OPEN
      - -69.5
      - -469
      - -16.2 at 329 tap inputs

@@ -16,9 +16,10 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The tile is **signed off**: its whole sign-off run ends in SIGNOFF PASS
 (`runs/dtf_tile_signoff.rst`). The top is **not signed off**. It is routed
-to GDS with the tile's GDS merged in and has had a whole sign-off run in
-all three modes, which fails on timing, slew, clocks and routing. Every
-miss is listed with its figure in `signoff/pending` and under Status.
+to GDS with the tile's GDS merged in, and its whole sign-off run in all
+three modes ends in SIGNOFF OPEN: 25 checks pass, and slack, electrical,
+clocks and routing miss. Every miss is listed with its figure in
+`signoff/pending` and under Status.
 
 ## Targets
 
@@ -85,8 +86,8 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 Closed: the specification, model, RTL and bench at full size, both levels
 placed at 850 MHz, the control pipeline that brought the top's placed
-timing from -1,236 ps to met, and the tile, which is routed and signed off
-with its figures recorded in `runs/signoff.csv`.
+timing from -1,236 ps to met, and the tile, which is routed and signed off.
+The figures of both levels' runs are recorded in `runs/signoff.csv`.
 
 The top is routed to GDS and has had a whole sign-off run in `func`,
 `tiles_off` and `shift`. What it misses stands in `signoff/pending` with
