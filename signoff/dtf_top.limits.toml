@@ -69,3 +69,7 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_snapshots_per_cycle"
 min = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 100000.0
