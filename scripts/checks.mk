@@ -61,3 +61,39 @@ tile-ci-views:
 	mkdir -p $(TILE_VIEWS)
 	$(call tile_view,slow,WC) && $(call tile_view,typical,TC) && $(call tile_view,fast,BC)
 	$(MAKE) --no-print-directory top-views
+
+# STATIC DROP AT 1.25 TIMES PEAK
+# The tile's and the top's drops on a rail add, so the sum is held to the
+# limit here. The top's last whole run is in dtf_top_open, and make signoff
+# writes build/signoff/dtf_top.
+IR_TILE_SIGNOFF ?= build/signoff/dtf_tile
+IR_TOP_SIGNOFF ?= build/signoff/dtf_top_open
+IR_FAULT_DIR := build/checks/faults/ir_peak
+
+ir_peak = python3 scripts/ir_peak.py --tile $(IR_TILE_SIGNOFF) --top $(1)
+
+.PHONY: ir-peak ir-peak-faults
+ir-peak:
+	$(call ir_peak,$(IR_TOP_SIGNOFF))
+
+# Each case links the top's folder, changes one file and must fail with the
+# named kind of FAIL line.
+ir_peak_fault = \
+	dir=$(IR_FAULT_DIR)/$(1) && rm -rf $$dir && mkdir -p $$dir && \
+	ln -s $(abspath $(IR_TOP_SIGNOFF))/* $$dir/ && $(2) && \
+	if $(call ir_peak,$$dir) > $$dir.log; then echo "FAIL $(1): passes"; exit 1; fi; \
+	caught=$$(grep -m1 "^FAIL $(3)" $$dir.log) || { cat $$dir.log; echo "FAIL $(1): no FAIL $(3)"; exit 1; }; \
+	echo "PASS $(1) caught: $$caught"
+
+ir_report_edit = rm $$dir/report.json && sed -E '$(1)' $(IR_TOP_SIGNOFF)/report.json > $$dir/report.json
+ir_drop_unparsed = s/"text": "[0-9.]+ % /"text": "n\/a % /
+ir_drop_over = s/"text": "[0-9.]+ % /"text": "2.9 % /
+ir_other_run = s/on the run test=workload/on the run test=latency/
+
+ir-peak-faults:
+	@mkdir -p $(IR_FAULT_DIR)
+	@$(call ir_peak,$(IR_TOP_SIGNOFF)) > $(IR_FAULT_DIR)/good.log || { cat $(IR_FAULT_DIR)/good.log; exit 1; }
+	@$(call ir_peak_fault,missing_activity,rm $$dir/activity,inputs)
+	@$(call ir_peak_fault,unparsed_drop,$(call ir_report_edit,$(ir_drop_unparsed)),inputs)
+	@$(call ir_peak_fault,other_run,$(call ir_report_edit,$(ir_other_run)),ir_peak)
+	@$(call ir_peak_fault,over_limit,$(call ir_report_edit,$(ir_drop_over)),ir_peak)
