@@ -17,10 +17,34 @@ test:
 	bash .ci/run
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels.
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, then one folder
+# with both databases, those views and the UPF for chip integration. The
+# folder is emptied first, so a view that a level failed to write is missing
+# rather than left over from an earlier build.
+HANDOFF := build/handoff
+handoff_files = \
+  $(TILE_RESULTS)/6_final.odb:dtf_tile/dtf_tile.odb \
+  $(foreach name,dtf_tile.gds dtf_tile.lef dtf_tile.v \
+    $(foreach corner,slow typical fast,dtf_tile_$(corner).lib dtf_tile_$(corner).spef) \
+    $(foreach mode,func tiles_off shift,dtf_tile_$(mode).sdc),$(TILE_HANDOFF)/$(name):dtf_tile/$(name)) \
+  $(TOP_RESULTS)/6_final.odb:dtf_top/dtf_top.odb \
+  $(foreach name,dtf_top.gds dtf_top.lef dtf_top.v dtf_top.spef \
+    $(foreach corner,slow typical fast,dtf_top_$(corner).lib) \
+    $(foreach mode,func tiles_off shift,dtf_top_$(mode).sdc),$(TOP_HANDOFF)/$(name):dtf_top/$(name)) \
+  $(ROOT)/upf/dtf_top.upf:dtf_top.upf
+
 handoff:
 	$(MAKE) tile-handoff
 	$(MAKE) top-handoff
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dtf_tile $(HANDOFF)/dtf_top
+	@missing=0; \
+	for pair in $(handoff_files); do \
+	  from=$${pair%%:*}; to=$(HANDOFF)/$${pair#*:}; \
+	  if [ -s $$from ]; then cp $$from $$to; else echo "MISSING $$from"; missing=$$((missing + 1)); fi; \
+	done; \
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST; \
+	echo "$(HANDOFF): $$(wc -l < MANIFEST) of $(words $(handoff_files)) files, $$missing missing or empty"; \
+	test $$missing -eq 0
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
