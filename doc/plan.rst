@@ -11,10 +11,11 @@ power-down. The detection scheme follows the signal selection, hub and bug
 detection units of "Phoenix: Detecting and Recovering from Permanent
 Processor Design Bugs with Programmable Hardware" (sections 3.2 and 3.4).
 
-What is seen at the ports and registers is specified in ``interface.rst``
-and ``register_map.rst``. This note gives the sizes, floorplan, clocking,
-power and test structure, and how each was derived. Figures name the run
-that produced them. Runs are recorded in ``runs/``.
+What is seen at the ports and registers is specified in the Interface
+specification and the Ring register map. This note gives the sizes,
+floorplan, clocking, power and test structure, and how each was derived.
+Figures name the run that produced them, and each run has a record of the
+same name under ``runs/``.
 
 Levels
 ------
@@ -124,7 +125,7 @@ Sizing
 The product-term count was set from the flow's first synthesis of the tile
 (``make tile-synth``), counting cells less buffers and ties as sign-off does.
 The planned 26,000 cells a tile are met most nearly by 12 terms, the low end
-of the accepted 12 to 24, so ``PTERMS`` is 12 (``rtl/dtf_pkg.sv``).
+of the accepted 12 to 24, so ``PTERMS`` is 12 (``dtf_pkg``).
 
 .. list-table:: Tile synthesis by product terms (``make tile-synth``, RTL of commit 7acd3cd)
    :header-rows: 1
@@ -157,7 +158,52 @@ of the accepted 12 to 24, so ``PTERMS`` is 12 (``rtl/dtf_pkg.sv``).
 The crossbar, delay lines and hub selects do not change with ``PTERMS`` and
 take about two thirds of the tile. Writing the wide selects as two-level
 one-hot selects took the tile from 41,263 to 32,856 cells at 16 terms
-(``runs/dtf_tile_first.rst``).
+(run ``dtf_tile_first``).
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+Cells are counted less buffers and ties, as the sign-off size check counts
+them, on the synthesized netlists that the sign-off runs judged.
+
+.. list-table:: Sizes against the first estimates
+   :header-rows: 1
+
+   * - Figure
+     - First estimate
+     - Measured
+     - Run
+   * - tile cells, 12 terms
+     - 26,000
+     - 27,630 (31,560 with buffers and ties)
+     - ``dtf_tile_signoff``
+   * - tile registers
+     - about 4,600
+     - 4,136
+     - ``dtf_tile_signoff``
+   * - tile cell area
+     - 3,400 um2
+     - 4,020 um2 synthesized, 4,462 um2 routed
+     - ``dtf_tile_signoff``
+   * - top's own cells
+     - 15,000
+     - 8,909 (9,866 with buffers and ties)
+     - ``dtf_top_signoff``
+   * - top's own registers
+     - not estimated
+     - 1,806
+     - ``dtf_top_signoff``
+   * - both levels
+     - about 223,000
+     - 229,949 (eight tiles and the top's own)
+     - ``dtf_top_signoff``
+
+The tile lies 6% above its estimate at the smallest accepted term count, and
+the top's own logic 41% below. The RTL holds every unit of both levels, so
+we correct the planned sizes to the measured ones rather than change the
+logic: 27,600 cells a tile and 9,000 of the top's own. The top's placed
+database holds 22,035 cells, because hold repair on the tap inputs added
+8,347 buffers after the tree.
 
 Floorplan
 ---------
@@ -168,7 +214,7 @@ Tile
 The tile is square. Its core is sized for 54% utilization of the cell area
 after scan replacement, because every register becomes an SDFH scan flop at
 the floorplan, which adds about 0.073 um2 a register. At 12 terms this gives
-a 91.26 um die (``runs/dtf_tile_*``). Pins are placed by
+a 91.26 um die (run ``dtf_tile_signoff``). Pins are placed by
 edge from the data flow and in bit order along each edge, so that a bus lines
 up with the same bus of the neighbouring tile.
 
@@ -206,7 +252,7 @@ The strip is derived from the tile's LEF by ``flow/dtf_top/outline.tcl``:
   at, and the extra length goes to the west region, where the SRAMs and the
   west-end logic take their VDD bumps.
 
-.. list-table:: Strip outline (``runs/dtf_top_place.rst``, 91.26 um tile)
+.. list-table:: Strip outline (run ``dtf_top_place``, 91.26 um tile)
    :header-rows: 1
 
    * - Figure
@@ -229,11 +275,54 @@ Ports lie over their tiles: ``core_tap[64t+63:64t]`` on the north edge above
 tile t, ``uncore_tap`` likewise on the south edge, and the west-end ports on
 the west edge.
 
+Measured targets
+~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` measured these on the final databases of
+the sign-off runs (``make check-floorplan-tile`` and
+``make check-floorplan-top`` with ``TILE_CHECK_ODB`` and ``TOP_CHECK_ODB``
+set to each level's ``6_final.odb``, both with stitched scan). The top's
+database is the one that ``dtf_top_signoff`` judged (the same content hash).
+Every figure passed its target.
+
+.. list-table:: Floorplan targets on the final databases
+   :header-rows: 1
+
+   * - Target
+     - Plan
+     - Measured
+     - Run
+   * - tile utilization
+     - 54% at RTL freeze
+     - 54.0% placed (4,285 um2 in 7,939 um2), 56.6% final (4,496 um2)
+     - ``dtf_tile_signoff``
+   * - channels between tiles
+     - at most 10 um
+     - seven of 9.83 um
+     - ``dtf_top_signoff``
+   * - aspect ratio
+     - 9:1 to 10:1
+     - 959.04 x 104.22 um, 9.20:1
+     - ``dtf_top_signoff``
+   * - SLVT share, tile
+     - at most 25%
+     - 175 of 31,768 cells (0.55%)
+     - ``dtf_tile_signoff``
+   * - SLVT share, top's own cells
+     - at most 25%
+     - 56 of 22,035 cells (0.25%)
+     - ``dtf_top_signoff``
+
+Utilization counts cells and taps over the core, without fill. The final
+tile reads above 54% because the clock tree, 875 hold buffers and repair
+after placement add cells. SLVT comes only from repair and the slew ECO,
+since synthesis maps to RVT and LVT alone.
+
 Latency
 -------
 
 The latency table, the link stage count *s* for every tile pair and the
-alignment rule are in ``interface.rst`` (Latency, Hub links). A local
+alignment rule are in the Interface specification (Latency, Hub links). A local
 condition with delay 0 flushes at E7 and a far-end one at E11.
 
 Clocking
@@ -290,11 +379,51 @@ The tiles sit on VDD_TRIG, which the platform regulator switches, and the top
 on VDD (``upf/dtf_top.upf``). Isolation is the RTL clamps in the top under
 the power-state sequencer, and no kit cell is added for it.
 
-The static drop limit is 3% at 1.25 times peak power, which is 2.4% at the
-workload's power. We give 0.4% to the tile (its pins to its cells) and 2.0%
-to the top (bumps to the tile pins for VDD_TRIG, bumps to the cells for VDD).
-Each SRAM counts 3 mW. The workload is the sustained bench run
-(``+test=workload``) with every term armed and capture writing every cycle.
+Peak power
+~~~~~~~~~~
+
+Peak power is that of the sustained workload, the bench run
+``+test=workload``. It loads a signature into every tile in which each of the
+12 product terms cares for at least three match inputs and feeds the OR
+plane, drives random taps, and arms capture for 2,400 cycles, so one entry is
+written every cycle. Sign-off's power check simulates this run on the final
+netlist with extracted wires at the typical corner (0.70 V) in ``func``.
+
+.. list-table:: Power of the workload run
+   :header-rows: 1
+
+   * - Level and rail
+     - Power (mW)
+     - Run
+   * - tile, own run (activity of ``u_tile_0``)
+     - 3.994
+     - ``dtf_tile_signoff``
+   * - top, VDD_TRIG (eight tiles at their own run's power)
+     - 31.96
+     - ``dtf_top_signoff``
+   * - top, VDD (own cells 4.44, SRAMs 2 x 5.42)
+     - 15.28
+     - ``dtf_top_signoff``
+   * - top, total
+     - 47.23
+     - ``dtf_top_signoff``
+
+The SRAM power is an estimate. The kit gives ``fakeram_256x64`` a typical
+view only, whose clock and leakage power is 2.42 mW an SRAM in this run, and
+sign-off adds the 3 mW of the power budget to that, so each SRAM counts
+5.42 mW, more than the 3 mW budget alone. The SRAMs carry 10.84 of the
+15.28 mW on VDD.
+
+Note that sign-off averages the power over the whole run (45.9 us, 39,002
+``fab_clk`` cycles), because its configuration sets no window. Random taps
+and capture run for 2,600 of those cycles. The rest is power-up, the
+signature load over the 200 MHz ring and the read-out, so the sustained part
+draws more than the average. How much more was not measured. Windowing the
+power check needs the bench to mark the sustained part and the sign-off
+configurations to name that window.
+
+Bumps
+~~~~~
 
 Bumps lie on a 50 um grid in two rows over the strip. Over the tile row
 VDD_TRIG and VSS alternate in a checkerboard, and VDD takes only the sites
@@ -327,8 +456,69 @@ The drop was estimated at placement from this map, before routing, with the
 tile's placed power (17.1 mW a tile at the typical corner and default
 activity, about twice the planned density) and 3 mW for each SRAM. The worst
 tile read 1.40% on VDD_TRIG and 1.70% on VSS, and the worst VDD load 0.90%,
-all under the top's 2.0% (``runs/dtf_top_grid.rst``). These are estimates
-until the routed grid is solved at the workload's activity.
+all under the top's 2.0% (run ``dtf_top_grid``). The routed grid, solved at
+the workload's activity, replaced these estimates (Static drop, below).
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit is 3% at 1.25 times peak power, which is 2.4% at the
+workload's power. We give 0.4% to the tile (its pins to its cells) and 2.0%
+to the top (bumps to the tile pins for VDD_TRIG, bumps to the cells for VDD).
+A tile's drop and the top's drop to that tile's pins add on VDD_TRIG and on
+VSS. VDD feeds the top's own cells and the SRAMs only.
+
+Sign-off's ``ir`` check solves each rail at the power check's figures, so its
+drops are those of the workload run, and the drop at 1.25 times that power
+is 1.25 times the drop, since the grid is linear. ``make ir-peak``
+(``scripts/ir_peak.py``) reads both levels' sign-off folders, adds the
+levels' drops on each rail, scales them and holds the sum to 3%. It fails on
+a missing file, a figure it cannot read, or power figures of different runs
+at the two levels (``make ir-peak-faults`` plants each of these). The top's
+figures are those of the second whole run of ``dtf_top_signoff``
+(``build/signoff/dtf_top_open``), and drops are percentages of the typical
+corner's 0.70 V.
+
+.. list-table:: Static drop at 1.25 times the workload's power (``make ir-peak``, runs ``dtf_tile_signoff`` and ``dtf_top_signoff``)
+   :header-rows: 1
+
+   * - Rail
+     - Tile (%)
+     - Top (%)
+     - Sum (%)
+     - At 1.25 times (%)
+     - Limit (%)
+     - Growth left
+   * - VDD_TRIG
+     - 0.191
+     - 0.315
+     - 0.506
+     - 0.633
+     - 3.0
+     - 4.7 times
+   * - VDD, estimate
+     - none
+     - 1.444
+     - 1.444
+     - 1.805
+     - 3.0
+     - 1.7 times
+   * - VSS, estimate
+     - 0.179
+     - 0.950
+     - 1.128
+     - 1.410
+     - 3.0
+     - 2.1 times
+
+The VDD and VSS figures rest on the SRAMs' view and budget, so they are
+estimates. VDD_TRIG carries no SRAM. Each level's share is within its own
+budget (tile 0.191% of 0.4%, top 1.444% of 2.0%). The last column is how far
+the power may grow before a rail reaches 3%, which is as far as the
+sustained part may exceed the whole-run average. On VDD_TRIG the tiles may
+draw 4.7 times the measured power, and the tile's own share stays within its
+0.4% up to 2.1 times. On VDD most of the power is the SRAMs' fixed figure,
+which does not change with the window.
 
 Test
 ----
