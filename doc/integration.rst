@@ -1,70 +1,154 @@
 Integration notes
 =================
 
-A fabric is one ``dtf_top`` block, a strip between the core complex (north)
-and the uncore (south). The 128-core part carries sixteen of them. These
-notes give what the chip team needs to place, supply, clock, time and test
-the block. The ports, registers and behaviour are in ``interface.rst`` and
-``register_map.rst``.
+A fabric is one ``dtf_top`` block, a strip of 959.04 x 104.22 um between the
+core complex (north) and the uncore (south). The 128-core part carries
+sixteen of them. These notes give what the chip team needs to place, supply,
+clock, time and test the block. The ports, registers and behaviour are in the
+Interface specification and the Ring register map, and the sizes and budgets
+are derived in the Jackrabbit-DTF implementation plan.
+
+The views come from the routed top of run ``dtf_top_signoff``, which is not
+signed off: its sign-off run ends in SIGNOFF OPEN, with setup, hold, slew,
+clock and one routing marker open (``signoff/pending``). The tile inside it
+is signed off (run ``dtf_tile_signoff``).
 
 Placement and pins
 ------------------
 
-- The block is placed with its north edge against the core complex and its
-  south edge against the uncore, in R0. ``core_tap[64t+63:64t]`` lie on
-  the north edge over tile t and ``uncore_tap`` likewise on the south edge, in
-  bit order from west to east, on M5.
-- Every other port is on the west edge: clocks, resets, ``flush_req``, the
-  ``cap_`` read-out, the chip ring, the regulator handshake and scan.
-- Signals route up to M7 inside the block. M8 and M9 carry the block's power
-  mesh under the bumps.
+The block is placed in R0 with its north edge against the core complex.
+Signals route up to M7 inside the block, and M8 and M9 carry its power mesh
+under the bumps. Every signal pin lies on the die edge.
 
-Supplies
---------
+.. list-table:: Pins of the routed top (run ``dtf_top_signoff``)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``core_tap[511:0]``
+     - north
+     - M5
+     - bits 64t to 64t+63 over tile t, in bit order from west to east, x = 158.8 to 951.1 um
+   * - ``uncore_tap[511:0]``
+     - south
+     - M5
+     - as ``core_tap``
+   * - ``cap_data[63:0]``
+     - west
+     - M4
+     - y = 37.7 to 57.8 um
+   * - ``scan_mode``, ``scan_out[8:0]``
+     - west
+     - M4
+     - y = 51.6 to 52.6 um
+   * - ``cap_valid``, ``cap_ready``, ``cap_last``
+     - west
+     - M4
+     - y = 71.8 to 72.1 um
+   * - ``ring_tx_data[7:0]``, ``fab_rst_n``, ``trig_pwr_good``, ``ring_tx_frame``
+     - west
+     - M4
+     - y = 73.1 to 82.0 um
+   * - ``ring_rst_n``, ``trig_pwr_req``, ``ring_rx_frame``, ``ring_rx_data[7:0]``
+     - west
+     - M4
+     - y = 83.7 to 90.3 um
+   * - ``ring_clk``, ``flush_req``, ``scan_en``, ``fab_clk``
+     - west
+     - M4
+     - y = 100.2 to 103.1 um
+   * - ``scan_in[8:0]``
+     - west
+     - M4
+     - spread from y = 29.2 to 103.2 um
+
+The exact pin boxes are in the block's LEF. Inside, the tile (``dtf_tile``,
+91.26 um square) is placed eight times in one row at y = 6.48 um with a
+pitch of 101.088 um.
+
+Supplies and bumps
+------------------
 
 The block has three supplies: VDD (always on), VDD_TRIG (switched by the
-platform regulator) and VSS. The power intent is in ``upf/dtf_top.upf``.
-VDD_TRIG feeds only the tile row. The bump map
-(``flow/dtf_top/bump_map.tsv``, generated from the placed database) places
-bumps on the chip's 50 um grid in two rows, VDD_TRIG and VSS in a
-checkerboard over the tiles and VDD over the west region and on every eighth
-column. The block's static drop budget is 2.0% from the bumps at the
-workload's power (``plan.rst``, Power).
+platform regulator) and VSS. VDD_TRIG feeds only the tile row. The power
+intent is in ``upf/dtf_top.upf`` (Power intent, below).
 
-The regulator must switch VDD_TRIG on ``trig_pwr_req`` and report it on
-``trig_pwr_good``. The fabric requests power only after it has seen
-``trig_pwr_good`` low, so the regulator must lower ``trig_pwr_good`` once it
-has switched VDD_TRIG off. A fall of ``trig_pwr_good`` while the tiles are in
-use is taken as a power fault.
+The block takes its supplies from bumps on the chip's 50 um grid, two rows
+at y = 27.11 um and y = 77.11 um over the block, in 19 columns from
+x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
+``flow/dtf_top/bump_map.tsv``, generated from the placed database.
 
-Clocks and resets
------------------
+.. list-table:: Bump sites
+   :header-rows: 1
 
-- ``fab_clk`` (1.176 ns) enters at the west edge and is distributed along the
-  strip by the block's own tree. Port budgets count from the mean arrival of
+   * - Rail
+     - Sites
+     - Where
+   * - VDD
+     - 5
+     - three over the west region (x = 25, 75 and 125 um) and two over the tile row (x = 225 and 625 um)
+   * - VDD_TRIG
+     - 16
+     - two over each tile, in a checkerboard with VSS
+   * - VSS
+     - 17
+     - three over the west region and the rest of the tile row
+
+The block's static drop was solved from these sites at the workload's power.
+At 1.25 times that power, the tile's and the top's drops together read 0.63%
+on VDD_TRIG, 1.81% on VDD and 1.41% on VSS, against 3% (runs
+``dtf_tile_signoff`` and ``dtf_top_signoff``, derived in the implementation
+plan under Static drop). The VDD and VSS figures
+are estimates, because the SRAM power rests on its typical-only view and the
+3 mW budget. The whole block drew 47.2 mW in that run at the typical corner,
+32.0 mW of it on VDD_TRIG.
+
+Clocks
+------
+
+- ``fab_clk`` (850 MHz, 1.176 ns) enters at the west edge and is distributed
+  along the strip by the block's own tree, balanced over the top's registers
+  and the tiles' insertion delay. Port budgets count from the mean arrival of
   the clock at the port registers, so the chip must balance the neighbouring
-  logic's clock to the block's insertion delay. In the routed top the
-  clock reaches the port registers 0.96 ns after the pin at SS on average,
-  0.68 ns at TT and 0.51 ns at FF (``runs/dtf_top_signoff.rst``).
-- ``ring_clk`` (5 ns) is asynchronous to ``fab_clk`` and is used only by the
-  ring node at the west end.
-- ``fab_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be
-  held for at least two cycles of their own clock. Either may be asserted
-  alone; ``interface.rst`` (Resets) lists what each loses.
+  logic's clock to the block's insertion delay below.
+- ``ring_clk`` (200 MHz, 5 ns) is asynchronous to ``fab_clk`` and is used
+  only by the ring node at the west end.
+- Scan shift runs both clocks at 100 MHz.
 
-Chip ring
----------
+The top's clock tree is being rebuilt, so these figures will change. They
+are those of the routed top of run ``dtf_top_signoff``.
 
-The fabric is one node on the chip's byte-wide register ring and is
-addressed by hop count, with no strap pins. Every frame passes it in exactly
-24 ``ring_clk`` cycles, so the ring's total latency can be computed by the
-chip team. The fixed delay holds for a ``fab_clk`` period of up to 2 ns.
+.. list-table:: Mean clock arrival at the port registers (run ``dtf_top_signoff``)
+   :header-rows: 1
 
-Software loads a signature as ``register_map.rst`` (Loading a signature)
-describes, with the recovery enables cleared during the load.
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Spread of the port registers (SS, TT, FF)
+   * - ``fab_clk``
+     - 0.96 ns
+     - 0.68 ns
+     - 0.51 ns
+     - 49, 63 and 68 ps (limit 59 ps)
+   * - ``ring_clk``
+     - 0.16 ns
+     - 0.12 ns
+     - 0.09 ns
+     - 3 ps
 
-Timing at the ports
--------------------
+Inside the top, each tile's clock pin is fed from its channel. The tile's own
+tree adds 0.25 ns at SS, 0.18 ns at TT and 0.14 ns at FF (run
+``dtf_tile_signoff``), which the top's tree already counts.
+
+Port budgets
+------------
+
+Every budget is the time outside the block, from or to the mean clock
+arrival above. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+drive 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -87,31 +171,207 @@ Timing at the ports
    * - ``ring_rx_``, ``ring_tx_``
      - ``ring_clk``
      - 2.25 ns each way
-   * - ``trig_pwr_good``, resets
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``fab_clk``
+     - 25% of the period each way (2.5 ns at 100 MHz)
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 25% of the period each way
+   * - ``trig_pwr_good``, ``fab_rst_n``, ``ring_rst_n``
      - none
-     - asynchronous, synchronized inside
+     - asynchronous, at most 1.176 ns inside to the synchronizer
+   * - ``trig_pwr_req``
+     - none
+     - at most 1.176 ns inside from its register, sampled asynchronously
 
 Each port is driven by or drives a register, apart from ``scan_out``, which
-is gated by ``scan_mode``, and ``trig_pwr_req``, which is forced on by
-``scan_mode``.
+is gated by ``scan_mode``, and ``trig_pwr_req``, which ``scan_mode`` forces
+to 1.
 
-Test
+Resets
+------
+
+``fab_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
+must be held for at least two cycles of its own clock. Each passes a
+two-stage synchronizer, so it acts from the third edge of its clock after the
+pin falls. Every output is undefined until the first ``fab_rst_n`` has
+acted, so the regulator must ignore ``trig_pwr_req`` until then.
+
+Either reset may be asserted alone. ``fab_rst_n`` powers the tiles down at
+once (clamps closed, ring bypassed, ``trig_pwr_req`` 0) and loses every
+signature. ``ring_rst_n`` resets only the ring node's ``ring_clk`` side, and
+the fabric keeps matching. The Interface specification (Resets) lists what
+each loses.
+
+Power-up and power-down
+-----------------------
+
+The power-state sequencer at the west end switches the tiles in a fixed
+order. Its clamp, bypass, clock and reset controls reach tile t through t+1
+register stages, so every step below arrives at tile 7 seven cycles after
+tile 0, and each wait covers that spread. The cycle count of each wait is
+given in the Interface specification (Power states).
+
+.. list-table:: Power-up, on ``PWR_CTRL.ON`` written 1
+   :header-rows: 1
+
+   * - Step
+     - Sequencer
+     - Regulator
+   * - 1
+     - waits until ``trig_pwr_good`` is seen low
+     - keeps ``trig_pwr_good`` low while VDD_TRIG is off
+   * - 2
+     - raises ``trig_pwr_req`` and waits, with no time limit, for ``trig_pwr_good``
+     - switches VDD_TRIG on, then raises ``trig_pwr_good`` once the rail is within its range
+   * - 3
+     - starts the tile clocks with the tile reset asserted
+     -
+   * - 4
+     - releases the tile reset
+     -
+   * - 5
+     - stops taking ring frames and waits until the internal ring is idle
+     -
+   * - 6
+     - opens the clamps, takes the tiles into the ring and sets ``PWR_STATUS.ON``
+     -
+
+.. list-table:: Power-down, on ``PWR_CTRL.ON`` written 0
+   :header-rows: 1
+
+   * - Step
+     - Sequencer
+     - Regulator
+   * - 1
+     - stops taking ring frames and waits until the internal ring is idle
+     - keeps VDD_TRIG on
+   * - 2
+     - closes the clamps, bypasses the tiles and asserts the tile reset
+     -
+   * - 3
+     - stops the tile clocks
+     -
+   * - 4
+     - lowers ``trig_pwr_req``
+     - switches VDD_TRIG off, then lowers ``trig_pwr_good``
+
+The regulator must keep VDD_TRIG on while ``trig_pwr_req`` is 1. A fall of
+``trig_pwr_good`` while the tiles are up or coming up is taken as a power
+fault: the clamps close and the power-down steps follow, with
+``PWR_STATUS.FAULT`` set. The fall takes two or three ``fab_clk`` cycles
+through the synchronizer, and the clamp of tile 7 closes in the tenth cycle
+after that, so up to 13 cycles (15.3 ns) after the fall at the pin. If
+VDD_TRIG leaves its range sooner, tile outputs can be unknown for those
+cycles and ``flush_req`` can rise falsely. The regulator should therefore
+lower ``trig_pwr_good`` at least 13 cycles before the rail drops.
+
+Scan
 ----
 
-- Nine scan chains: chain c (0 to 7) runs through the top's own ``fab_clk``
-  registers and then chain c of tiles 0 to 7 in order, and chain 8 holds the
-  ``ring_clk`` registers. Shift runs at 100 MHz with ``scan_en`` and
-  ``scan_mode`` at 1.
-- While ``scan_mode`` is 1 the clamps are open and ``trig_pwr_req`` is 1, so
-  scan needs VDD_TRIG on. ``scan_out`` is 0 while ``scan_mode`` is 0.
+- Nine chains. Chain c (0 to 7) runs through 166 to 169 of the top's own
+  ``fab_clk`` registers and then chain c of tiles 0 to 7 (517 registers
+  each), 4,302 to 4,305 registers in all. Chain 8 holds the 457 ``ring_clk``
+  registers.
+- Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, so the
+  longest chain shifts in 43 us.
+- While ``scan_mode`` is 1 the clamps are open and ``trig_pwr_req`` is 1,
+  because the isolation and power-request registers are in the chains. The
+  tester must therefore wait for ``trig_pwr_good`` before shifting.
+  ``scan_out`` is 0 while ``scan_mode`` is 0.
+- Clock gates take ``scan_en`` on their test input.
 - Memory BIST (March C- over both SRAMs) is started and read through the ring
   (``BIST_CTRL``, ``BIST_STATUS``).
+
+The chain lengths were counted on the final top and tile databases of runs
+``dtf_top_signoff`` and ``dtf_tile_signoff``, and ``make scan-shift`` shifted
+every chain of the final netlists.
+
+Chip ring
+---------
+
+The fabric is one node on the chip's byte-wide register ring and is
+addressed by hop count, with no strap pins. Every frame passes it in exactly
+24 ``ring_clk`` cycles, so the chip team can compute the ring's total
+latency. The fixed delay holds for a ``fab_clk`` period of up to 2 ns.
+Software loads a signature as the Ring register map (Loading a signature)
+describes.
+
+Power intent
+------------
+
+``upf/dtf_top.upf`` declares the always-on domain PD_TOP (VDD, VSS) and
+PD_TRIG for ``u_tile_0`` to ``u_tile_7`` (VDD_TRIG, VSS), the supply states
+and two power states (``functional`` with both rails on and ``tiles_off``
+with VDD_TRIG off). Both rails run at the same voltage, so no level shifter
+is needed. One isolation strategy for each tile maps the existing clamps:
+every output of tile t is clamped to 0, in the parent, by the AND gates of
+``gen_position[t].u_clamp`` while ``position_isolate[t]`` is 1. A separate
+strategy covers ``scan_out`` of tile 7, which the scan stitching takes to
+``scan_out_gate_c`` at the ports, clamped to 0 while ``scan_mode`` is 0. No
+isolation cell is inserted, so a tool that reads the file must not insert
+any.
+
+What was checked:
+
+- OpenROAD (26Q2) ``read_upf`` was tried on the routed top
+  (``6_final.odb`` of run ``dtf_top_signoff``) in a session that wrote no
+  database. It stops at the first line, because it sources the file as Tcl
+  and knows only a subset of UPF. Command by command, it took
+  ``create_power_domain PD_TRIG`` and ``set_level_shifter``, and refused
+  ``upf_version``, ``-include_scope``, the supply ports, nets and states,
+  the power state table and ``set_isolation`` with ``-elements``.
+- Without ``-elements`` it takes ``set_isolation``, but it also took a
+  strategy on an unknown domain (warning UPF-0012 only), an isolation signal
+  that names no net and a domain of instances that do not exist. So it
+  checks the syntax of its subset and none of the names.
+- The names were checked by hand. ``u_tile_0`` to ``u_tile_7``, their output
+  ports and ``scan_mode`` exist in the RTL and in the final netlist, and
+  ``scan_out_gate_0`` to ``scan_out_gate_7`` in the final netlist.
+  ``position_isolate[t]`` is a net of the RTL. In the final netlist the
+  clamp enable is a buffered OR of ``scan_mode`` and the inverted
+  ``u_control_pipe.isolate_q[t]``, under names that synthesis chose, so a
+  check of the netlist must be given that net.
+- Sign-off takes every supply as on and does not read UPF. The clamps are
+  covered by the bench (``+test=power``) and by the power-down simulation of
+  the final netlists (``make power-down``), which drives unknown values from
+  every unpowered tile.
+
+Not checked: a power-aware simulation or static check that reads the UPF,
+since no such tool is installed.
 
 Hand-off views
 --------------
 
-``make handoff`` writes, for each level, the GDS, LEF, Liberty at the slow,
-typical and fast corners, the netlist, SPEF and SDC under
-``build/dtf_tile/handoff/`` and ``build/dtf_top/handoff/``. The SRAM timing
-rests on the kit's typical-only view, so figures on SRAM paths are
-estimates.
+``make handoff`` builds each level's views and collects them with both
+databases and the UPF under ``build/handoff/``. It fails when any of the 25
+files is missing or empty, and writes a ``MANIFEST`` with the SHA-256 of
+each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dtf_tile/dtf_tile.odb``, ``dtf_top/dtf_top.odb``
+     - final OpenROAD databases
+   * - ``dtf_tile.gds``, ``dtf_top.gds``
+     - layout, the top's with the tile's merged in
+   * - ``dtf_tile.lef``, ``dtf_top.lef``
+     - abstracts
+   * - ``dtf_tile_CORNER.lib``, ``dtf_top_CORNER.lib``
+     - timing models at the slow, typical and fast corners
+   * - ``dtf_tile.v``, ``dtf_top.v``
+     - final netlists
+   * - ``dtf_tile_CORNER.spef``, ``dtf_top.spef``
+     - extracted parasitics. ASAP7 has one set of extraction rules, so the tile's three files are the same
+   * - ``dtf_tile_MODE.sdc``, ``dtf_top_MODE.sdc``
+     - constraints of ``func``, ``tiles_off`` and ``shift`` as the routed level reads them
+   * - ``dtf_top.upf``
+     - power intent
+
+The collection was run alone on the existing views of runs
+``dtf_tile_signoff`` and ``dtf_top_signoff`` (``make handoff MAKE=true``,
+which skips both levels' builds), and failed as it should with one view
+removed and one emptied. The SRAM timing rests on the kit's typical-only
+view, so figures on SRAM paths are estimates.
