@@ -9,7 +9,7 @@ Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
 The views come from the routed top of run ``dtf_top_signoff``, which is not
-signed off: its sign-off run ends in SIGNOFF OPEN, with setup, hold, slew,
+signed off. Its sign-off run ends in SIGNOFF OPEN, with setup, hold, slew,
 clock and one routing marker open (``signoff/pending``). The tile inside it
 is signed off (run ``dtf_tile_signoff``).
 
@@ -258,7 +258,7 @@ given in the Interface specification (Power states).
 
 The regulator must keep VDD_TRIG on while ``trig_pwr_req`` is 1. A fall of
 ``trig_pwr_good`` while the tiles are up or coming up is taken as a power
-fault: the clamps close and the power-down steps follow, with
+fault. The clamps close and the power-down steps follow, with
 ``PWR_STATUS.FAULT`` set. The fall takes two or three ``fab_clk`` cycles
 through the synchronizer, and the clamp of tile 7 closes in the tenth cycle
 after that, so up to 13 cycles (15.3 ns) after the fall at the pin. If
@@ -337,7 +337,7 @@ What was checked:
   the final netlists (``make power-down``), which drives unknown values from
   every unpowered tile.
 
-Not checked: a power-aware simulation or static check that reads the UPF,
+No power-aware simulation or static check that reads the UPF was run,
 since no such tool is installed.
 
 Hand-off views

@@ -183,8 +183,8 @@ them, on the synthesized netlists that the sign-off runs judged.
      - ``dtf_tile_signoff``
    * - tile cell area
      - 3,400 um2
-     - 4,020 um2 synthesized, 4,462 um2 routed
-     - ``dtf_tile_signoff``
+     - 4,020 um2 synthesized (table above), 4,462 um2 routed
+     - ``dtf_tile_signoff`` (routed)
    * - top's own cells
      - 15,000
      - 8,909 (9,866 with buffers and ties)
