@@ -1,10 +1,13 @@
 # Registers that belong beside one tile position, and the channel they
-# belong in: channel t lies west of tile t, channel 8 east of tile 7.
+# belong in: channel t lies west of tile t, channel 8 east of tile 7. A
+# negative entry -(t+1) is the north band over tile t.
 proc anchored_registers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_control_pipe\.\w+\[(\d+)\]} $name -> t]} {
+    if {[regexp {^u_control_pipe\.isolate_q\[(\d+)\]} $name -> t]} {
+      lappend found [list $inst [expr {-$t - 1}]]
+    } elseif {[regexp {^u_control_pipe\.\w+\[(\d+)\]} $name -> t]} {
       lappend found [list $inst $t]
     } elseif {[regexp {^u_cond_pipe\.stage1_q\[(\d+)\]} $name -> bit]} {
       lappend found [list $inst [expr {$bit / 8}]]

@@ -1,10 +1,13 @@
-# fab_clk enters at the west end and runs east along a spine of buffers in
-# the north band. The spine stops once at the west region and once at each
-# tile position. Each stop drives the tile's clock gate and a root for the
-# registers of that stretch of the strip, under which the tree builder
-# makes a local tree. post_cts.tcl then delays each branch so that every
-# register, and every tile's registers behind its view's insertion delay,
-# see the clock at one time.
+# fab_clk enters at the west end and runs in the north band to a split
+# point in channel 3, near the middle of the strip. From there two balanced
+# binary trees fan out over the eight tile positions: one in the north band
+# to the tiles' clock gates, one in the south band to a root for the
+# registers of each stretch of the strip, under which the tree builder makes
+# a local tree. The register tree starts with a common delay that
+# post_cts.tcl sets so that the top's registers see the clock when the
+# tiles' registers do, behind the insertion delay of the tile's view. Paths
+# between the top's registers then share the trunk and that delay, and the
+# tiles' clock pins have equal paths at every corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -41,8 +44,6 @@ set ::zone_west [list $sram_east]
 for {set t 1} {$t < 8} {incr t} {
   lappend ::zone_west [to_microns [[[lindex $tiles [expr {$t - 1}]] getBBox] xMax]]
 }
-set die [$block getDieArea]
-set spine_y [expr {([to_microns [[[lindex $tiles 0] getBBox] yMax]] + [to_microns [$die yMax]]) / 2}]
 
 proc zone_of {x} {
   set zone west
@@ -89,9 +90,9 @@ proc centroid {entries} {
 }
 
 # Each zone's registers move to the output of the zone's root buffer.
-proc zone_root {name spine_net entries} {
+proc zone_root {name input_net entries} {
   lassign [centroid $entries] x y
-  set root [new_buffer BUFx4_ASAP7_75t_R $name $spine_net $x $y]
+  set root [new_buffer BUFx4_ASAP7_75t_R $name $input_net $x $y]
   foreach entry $entries {
     set iterm [lindex $entry 0]
     $iterm disconnect
@@ -100,31 +101,78 @@ proc zone_root {name spine_net entries} {
   return $root
 }
 
-# SPINE
-# Each stop drives only the next stop and its own tap buffer beside it, so
-# the spine's wire is not loaded by the branches.
-set fab_pin [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
-set port_y [to_microns [expr {([$fab_pin yMin] + [$fab_pin yMax]) / 2}]]
-set head [new_buffer BUFx16f_ASAP7_75t_R clock_spine_head $fab_net 2.0 $port_y]
-set spine_net [output_net $head]
+# REPEATED WIRES
+# A wire runs up or down first, then along the band, with evenly spaced
+# BUFx16f where it is longer than the repeater pitch. The last net reaches
+# the far end.
+set ::repeater_pitch 100.0
+proc run_wire {name net x0 y0 x1 y1} {
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / $::repeater_pitch)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / ($count + 1)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set net [output_net [new_buffer BUFx16f_ASAP7_75t_R ${name}_repeater_$i $net $x $y]]
+  }
+  return $net
+}
+
+# BINARY TREE
+# Leaves are {x name}, sorted by x. Each inner node is a buffer in the
+# band, midway over its leaves, so that equally spaced leaves see equal
+# paths. Returns the net that reaches each leaf.
+proc build_tree {name net from_x y leaves} {
+  set xs [lmap leaf $leaves { lindex $leaf 0 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set net [run_wire $name $net $from_x $y $x $y]
+  if {[llength $leaves] == 1} {
+    return [dict create [lindex $leaves 0 1] [list $net $x]]
+  }
+  set node [new_buffer BUFx16f_ASAP7_75t_R $name $net $x $y]
+  set half [expr {([llength $leaves] + 1) / 2}]
+  set reached [build_tree ${name}_0 [output_net $node] $x $y [lrange $leaves 0 [expr {$half - 1}]]]
+  return [dict merge $reached [build_tree ${name}_1 [output_net $node] $x $y [lrange $leaves $half end]]]
+}
+
+set core [$block getCoreArea]
+set tile_box [[lindex $tiles 0] getBBox]
+set north_y [expr {([to_microns [$tile_box yMax]] + [to_microns [$core yMax]]) / 2}]
+set south_y [expr {([to_microns [$core yMin]] + [to_microns [$tile_box yMin]]) / 2}]
 set clk_nets [list [[$block findBTerm ring_clk] getNet]]
 
-set west_tap [new_buffer BUFx8_ASAP7_75t_R clock_tap_west $spine_net 4.0 $port_y]
-set west_root [zone_root clock_zone_west [output_net $west_tap] [dict get $sinks west]]
-lappend clk_nets [output_net $west_root]
+# TRUNK
+set fab_pin [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
+set port_y [to_microns [expr {([$fab_pin yMin] + [$fab_pin yMax]) / 2}]]
+set head [new_buffer BUFx16f_ASAP7_75t_R clock_trunk_head $fab_net 2.0 $port_y]
+set split_x [expr {([to_microns [[[lindex $tiles 2] getBBox] xMax]] + [to_microns [[[lindex $tiles 3] getBBox] xMin]]) / 2}]
+set trunk_net [run_wire clock_trunk [output_net $head] 2.0 $port_y $split_x $north_y]
+set split [new_buffer BUFx16f_ASAP7_75t_R clock_split $trunk_net $split_x $north_y]
+set split_net [output_net $split]
+
+# TILE TREE
+# Leaves at the tiles' clock pins, one tile pitch apart
+set tile_leaves {}
+for {set t 0} {$t < 8} {incr t} {
+  set tile_pin [[lindex $tiles $t] findITerm fab_clk]
+  lassign [$tile_pin getAvgXY] found pin_x pin_y
+  lappend tile_leaves [list [to_microns $pin_x] $t]
+}
+set tile_nets [build_tree clock_tile_tree $split_net $split_x $north_y $tile_leaves]
 
 for {set t 0} {$t < 8} {incr t} {
-  set tile_x [to_microns [[[lindex $tiles $t] getBBox] xMin]]
-  set stop_x [expr {([lindex $::zone_west $t] + $tile_x) / 2}]
-  set stop [new_buffer BUFx16f_ASAP7_75t_R clock_spine_$t $spine_net $stop_x $spine_y]
-  set spine_net [output_net $stop]
-  set tap [new_buffer BUFx8_ASAP7_75t_R clock_tap_$t $spine_net [expr {$stop_x + 1.0}] $spine_y]
-  set tap_net [output_net $tap]
+  lassign [dict get $tile_nets $t] leaf_net leaf_x
 
   # Tile clock gate
   set gate_pin [dict get $gates $t]
   set gate_box [[$gate_pin getInst] getBBox]
-  set gate_driver [new_buffer BUFx4_ASAP7_75t_R clock_gate_feed_$t $tap_net \
+  set gate_driver [new_buffer BUFx4_ASAP7_75t_R clock_gate_feed_$t $leaf_net \
     [to_microns [$gate_box xMin]] [to_microns [$gate_box yMax]]]
   $gate_pin disconnect
   $gate_pin connect [output_net $gate_driver]
@@ -137,16 +185,30 @@ for {set t 0} {$t < 8} {incr t} {
     [expr {[to_microns $pin_x] - 3.0}] [to_microns $pin_y]]
   $tile_pin disconnect
   $tile_pin connect [output_net $tile_driver]
-
-  if {[dict exists $sinks $t]} {
-    set root [zone_root clock_zone_$t $tap_net [dict get $sinks $t]]
-    lappend clk_nets [output_net $root]
-  }
 }
 
-utl::info FLW 920 "Clock spine: 8 stops, [llength $clk_nets] nets for the tree builder."
+# REGISTER TREE
+# The register root stands in channel 3 at the south band, and the common
+# delay goes in ahead of it after the tree is built.
+set register_root [new_buffer BUFx16f_ASAP7_75t_R clock_register_root \
+  [run_wire clock_register_drop $split_net $split_x $north_y $split_x $south_y] $split_x $south_y]
+set register_leaves {}
+foreach zone [dict keys $sinks] {
+  lassign [centroid [dict get $sinks $zone]] x y
+  lappend register_leaves [list $x $zone]
+}
+set register_leaves [lsort -real -index 0 $register_leaves]
+set register_nets [build_tree clock_register_tree [output_net $register_root] $split_x $south_y $register_leaves]
+dict for {zone reached} $register_nets {
+  set root [zone_root clock_zone_$zone [lindex $reached 0] [dict get $sinks $zone]]
+  lappend clk_nets [output_net $root]
+}
+
+utl::info FLW 920 "Clock trees: [dict size $tile_nets] tile leaves, [llength $register_leaves] register zones, [llength $clk_nets] nets for the tree builder."
 
 # The tree builder makes only the local trees under the zone roots, and
 # ring_clk's tree at the ring node.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# Leaf clusters of at most 40 um keep a leaf's clock slew within the 60 ps
+# at the typical corner.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets \
   -clk_nets [lmap net $clk_nets { $net getName }]]

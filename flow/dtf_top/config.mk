@@ -76,10 +76,10 @@ export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 15
 
 # ROUTING
-# Timing is repaired once the tree is built. A second round on global
-# routing estimates spends its time on tap inputs whose hold can't be met
-# without breaking their setup, so it is left out.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and timing are repaired again on the global router's
+# parasitics, so that the strip's long nets are buffered for their real
+# wires before detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

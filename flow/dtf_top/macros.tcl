@@ -26,10 +26,10 @@ foreach inst $tiles {
 # ring node, capture and BIST logic. SRAM A sits above SRAM B.
 set rams [instances_of fakeram_256x64]
 if {[llength $rams] != 2} { error "expected 2 fakeram_256x64 instances, found [llength $rams]" }
-set y [expr {[dict get $outline sram_y] + [dict get $outline sram_height]}]
+set y [expr {[dict get $outline sram_y] + [dict get $outline sram_height] + [dict get $outline sram_gap]}]
 foreach inst $rams {
   place_macro -macro_name [$inst getName] -location [list [dict get $outline sram_x] $y] -orientation R0
-  set y [expr {$y - [dict get $outline sram_height]}]
+  set y [expr {$y - [dict get $outline sram_height] - [dict get $outline sram_gap]}]
 }
 
 foreach inst [concat $tiles $rams] {

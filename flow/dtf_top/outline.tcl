@@ -58,12 +58,16 @@ proc derive_outline {tile_lef} {
   set die_width [snap_up [expr {max($least, $aspect * $die_height)}] $grid_x]
   set tile_x0 [snap_down [expr {$die_width - $east_margin - $row_length}] $grid_x]
   set sram_x [snap_down [expr {$tile_x0 - $lane - $sram_width}] $grid_x]
-  set sram_y [snap_down [expr {($die_height - 2 * $sram_height) / 2}] $grid_y]
+  # The two SRAMs keep a gap of one y grid step, because SRAM A's lowest
+  # pins sit at its bottom corner, where a router's access wire on M4 came
+  # within 24 nm of SRAM B's abutting outline.
+  set sram_gap $grid_y
+  set sram_y [snap_down [expr {($die_height - 2 * $sram_height - $sram_gap) / 2}] $grid_y]
 
   return [dict create tile_width $tile_width tile_height $tile_height pitch $pitch \
     channel $channel band $band die_width $die_width die_height $die_height \
     tile_x0 $tile_x0 tile_y $band sram_x $sram_x sram_y $sram_y \
-    sram_width $sram_width sram_height $sram_height core_margin 0.54 \
+    sram_width $sram_width sram_height $sram_height sram_gap $sram_gap core_margin 0.54 \
     aspect [expr {$die_width / $die_height}]]
 }
 

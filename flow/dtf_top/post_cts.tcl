@@ -82,12 +82,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# BALANCE
-# Each branch is delayed by whole buffers up to the latest one. A chain
-# buffer takes about 25 ps at the slow corner, and each round adds nine
-# tenths of the shortfall, so no branch overshoots.
+# COMMON DELAY
+# The register tree's own delay brings its latest branch up to the
+# earliest tile, so the branches below it need little padding of their own.
+# A chain buffer takes about 25 ps at the slow corner.
 set step 25.0
 estimate_parasitics -placement
+set register_root [[$block findInst clock_register_root] findITerm A]
+for {set round 0} {$round < 4} {incr round} {
+  set tile_arrivals {}
+  set register_arrivals {}
+  foreach branch $branches {
+    lassign $branch root iterms offset
+    set arrival [expr {[mean_arrival $iterms] + $offset}]
+    if {[string match clock_gate_feed_* [[$root getInst] getName]]} {
+      lappend tile_arrivals $arrival
+    } else {
+      lappend register_arrivals $arrival
+    }
+  }
+  set shortfall [expr {[tcl::mathfunc::min {*}$tile_arrivals] - [tcl::mathfunc::max {*}$register_arrivals]}]
+  set count [expr {int(floor(0.9 * $shortfall / $step))}]
+  utl::info FLW 936 [format "Register tree round %d: tiles from %.1f ps, registers up to %.1f ps, %d delay buffers." \
+    $round [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$register_arrivals] [expr {max($count, 0)}]]
+  if {$count <= 0} break
+  insert_delay $register_root $count
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# BALANCE
+# Each branch is then delayed by whole buffers up to the latest one. Each
+# round adds nine tenths of the shortfall, so no branch overshoots.
 for {set round 0} {$round < 8} {incr round} {
   set arrivals {}
   foreach branch $branches {

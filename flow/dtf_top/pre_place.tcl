@@ -4,18 +4,28 @@
 # stage 1 of the condition transport, the link registers and the ring
 # position registers are held in their channels during global placement,
 # at the height that the first placement gave them.
+#
+# An isolation stage drives the clamps on both edges of its tile, so it is
+# held in the north band over the tile's middle, about 55 um from either.
 source $::env(TOP_FLOW)/anchors.tcl
+set block [ord::get_db_block]
 set centres [channel_centres]
-set row [[ord::get_db_block] findInst u_tile_0]
+set row [$block findInst u_tile_0]
 set low [[$row getBBox] yMin]
 set high [expr {[[$row getBBox] yMax] - [ord::microns_to_dbu 2.0]}]
+set band_y [expr {([[$row getBBox] yMax] + [[$block getCoreArea] yMax]) / 2}]
 set count 0
 foreach entry [anchored_registers] {
   lassign $entry inst channel
   lassign [$inst getLocation] x y
-  set y [expr {min(max($y, $low), $high)}]
   set offset [ord::microns_to_dbu [expr {($count % 3) * 0.7 - 1.0}]]
-  $inst setLocation [expr {int([lindex $centres $channel] + $offset)}] $y
+  if {$channel < 0} {
+    set box [[$block findInst u_tile_[expr {-$channel - 1}]] getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] $band_y
+  } else {
+    set y [expr {min(max($y, $low), $high)}]
+    $inst setLocation [expr {int([lindex $centres $channel] + $offset)}] $y
+  }
   $inst setPlacementStatus FIRM
   incr count
 }

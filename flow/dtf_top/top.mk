@@ -107,7 +107,7 @@ endef
 
 TOP_RTL := $(addprefix $(TOP_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_RTL_ROOT)/design.json"))["files"]))'))
 
-.PHONY: top-cts top-route top-final top-handoff top-signoff
+.PHONY: top-cts top-route top-eco top-final top-handoff top-signoff
 
 # Synthesis and placement, which ends with a round of timing repair on the
 # placed cells. The flow's hooks are not among its own date checks, so a
@@ -134,9 +134,28 @@ top-route: top-cts
 	$(call top_stage,route,cts,$(TOP_FLOW_DIR)/config.mk, \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-route)
 
+# Threshold-voltage swaps on the routed database for what the router's
+# wires still miss, in place, as the tile's slew ECO does. Each round is a
+# session of its own on the swaps listed before it.
+TOP_ECO_ROUNDS := setup setup setup hold hold slew slew report
+top_eco = cd $(ROOT) && rm -f $(TOP_WORK)/eco.spef $(TOP_WORK)/eco_swaps.txt $(TOP_WORK)/eco.log && \
+  for phase in $(TOP_ECO_ROUNDS); do \
+    ECO_PHASE=$$phase ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
+    ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
+    ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt ECO_SETUP_PS=5 ECO_HOLD_PS=3 ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 \
+    PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+    openroad -no_init -exit flow/dtf_top/eco.tcl >> $(TOP_WORK)/eco.log 2>&1 || exit 1; \
+  done && \
+  ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt \
+    openroad -no_init -exit flow/common/eco_apply.tcl >> $(TOP_WORK)/eco.log 2>&1
+
+top-eco: top-route
+	$(call top_stage,eco,route,$(TOP_FLOW_DIR)/eco.tcl $(ROOT)/flow/common/eco_apply.tcl $(TOP_SDCS), \
+	  $(top_eco) && grep FLW-096 $(TOP_WORK)/eco.log)
+
 # Final database, netlist, SPEF and the GDS with the tile's merged in
-top-final: top-route
-	$(call top_stage,final,route,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
+top-final: top-eco
+	$(call top_stage,final,eco,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds)
 
 # HAND-OFF
