@@ -688,43 +688,95 @@ addresses return 0.
 Power states
 ------------
 
-The power-state sequencer drives ``trig_pwr_req``, the tile clock gate, the
+The power-state sequencer drives ``trig_pwr_req``, the tile clock gates, the
 tile reset, the clamps and the ring bypass in a fixed order. ``PWR_CTRL.ON``
-requests the tiles.
+requests the tiles. The sequencer takes ``trig_pwr_good`` through a two-stage
+synchronizer, so it acts on a change at the third ``fab_clk`` edge that sees
+the new level. The waits below are ``fab_clk`` cycles from one step to the
+next at the sequencer.
 
-Power-up, on ``ON`` set:
+.. list-table:: Power-up, on ``ON`` set
+   :header-rows: 1
 
-#. Wait until ``trig_pwr_good`` is seen low, so that a good from before is
-   never taken for the new request.
-#. Raise ``trig_pwr_req`` and wait for ``trig_pwr_good`` high (through a
-   two-stage synchronizer).
-#. Start the tile clock with tile reset asserted, for 16 cycles. The
-   configuration clock gates are enabled while reset is asserted, so every
-   tile register is reset.
-#. Release the tile reset and wait 4 cycles.
-#. Quiesce the ring: the ring node sends no new frame, answers frames that
-   arrive as not accepted, and waits 32 cycles after the last one sent, which
-   is more than the longest internal ring transit (29 cycles).
-#. Switch the ring bypass to the tiles and open the clamps, wait 8 cycles,
-   and end the quiesce. ``PWR_STATUS.ON`` is then set.
+   * - Step
+     - Action
+     - Next step
+   * - 1
+     - wait for ``trig_pwr_good`` low, so that a good from before is never
+       taken for the new request
+     - when ``trig_pwr_good`` is low
+   * - 2
+     - raise ``trig_pwr_req``
+     - when ``trig_pwr_good`` is high
+   * - 3
+     - start the tile clocks with tile reset asserted. The configuration clock
+       gates are enabled while reset is asserted, so every tile register is
+       reset
+     - 16 cycles later
+   * - 4
+     - release the tile reset
+     - 4 cycles later
+   * - 5
+     - quiesce the ring
+     - 33 cycles later on a quiet ring
+   * - 6
+     - switch the ring bypass to the tiles and open the clamps
+     - 9 cycles later
+   * - 7
+     - end the quiesce. ``PWR_STATUS.ON`` is set
+     -
 
-Power-down, on ``ON`` cleared: quiesce the ring, close the clamps and switch
-the bypass in, assert tile reset for 11 cycles, stop the tile clocks, wait 8
-cycles, and drop ``trig_pwr_req`` and the quiesce.
+.. list-table:: Power-down, on ``ON`` cleared
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Next step
+   * - 1
+     - quiesce the ring
+     - 33 cycles later on a quiet ring
+   * - 2
+     - close the clamps, switch the bypass in and assert tile reset
+     - 12 cycles later
+   * - 3
+     - stop the tile clocks
+     - 9 cycles later
+   * - 4
+     - drop ``trig_pwr_req`` and end the quiesce
+     -
+
+While the ring is quiesced, the ring node sends no new frame into the
+internal ring and answers frames for the fabric as not accepted. From the
+cycle after the quiesce starts, it reports the internal ring empty once no
+word has entered it for 32 cycles, which is more than the longest internal
+ring transit (29 cycles). The sequencer takes the next step after 32 cycles
+of that report, so on a quiet ring the quiesce lasts 33 cycles, and 32 when
+the report already stands because the quiesce was on before.
+
+``ON`` is read in power-up step 1 and once the tiles are up. Clearing it in
+step 1 ends the power-up before ``trig_pwr_req`` rises. Cleared later, it
+lets the power-up run to step 7, so ``PWR_STATUS.ON`` is set for one cycle
+and the power-down starts in the next.
 
 The sequencer sits at the west end, so its clamp, bypass, tile clock and
 tile reset controls, and the top's reset, pass one register stage per tile
 position on their way east. A control reaches tile position t in the
 (t+1)-th cycle after it leaves the sequencer. Every control takes the same
-path, so each position sees the steps in the order above. The 8-cycle waits cover
-that spread.
+path, so each position sees the steps in the order and at the spacing above.
+The 9-cycle waits after opening the clamps and after stopping the clocks
+are one cycle longer than that spread, so tile position 7 has taken the
+step before the next one leaves the sequencer.
 
-If ``trig_pwr_good`` falls while the tiles are up or coming up and ``ON`` is
-still set, the sequencer closes the clamps in the next cycle, and the clamps of
-tile t close t+1 cycles after that (the third to tenth cycle after the fall reaches
-the synchronizer's output). ``PWR_STATUS.FAULT`` is set, and the power-down
-steps follow. ``ON`` is cleared, so software must request
-the tiles again, which repeats the full power-up with tile reset.
+If ``trig_pwr_good`` falls while the tiles are up or coming up (power-up
+step 3 and later), the sequencer closes the clamps at the edge at which it
+acts on the fall, and the clamps of tile t close t+1 cycles after that edge.
+A fall in power-up steps 3 to 5 leads straight to power-down step 2, because
+the clamps are still closed and the bypass is in. A fall in step 6 leads to
+power-down step 1 with the quiesce already on (32 cycles), and a fall with
+the tiles up to power-down step 1 from its start (33 cycles). If ``ON`` is
+still set, ``PWR_STATUS.FAULT`` is set and ``ON`` is cleared, so software
+must request the tiles again, which repeats the full power-up with tile
+reset.
 
 While the clamps are closed every tile output reads 0 at the top: no
 condition, no hub drive, no ring word and no scan data.
