@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=registers +fab_period_ns=1.8", "+test=capture", "+test=bist +sram_stuck", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer", "+test=datapath +fab_period_ns=1.8"],
+    "plusargs": ["+test=workload", "+test=latency", "+test=hub", "+test=ring", "+test=registers +fab_period_ns=2.0", "+test=capture", "+test=bist +sram_stuck", "+test=power", "+test=resets", "+test=sram_users", "+test=sequencer", "+test=datapath +fab_period_ns=2.0"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -21,7 +21,7 @@ module dtf_tb;
   logic [7:0]   ring_tx_data;
   logic         ring_tx_frame;
   logic         trig_pwr_req;
-  logic         trig_pwr_good = 1'b0;
+  logic         trig_pwr_good;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
   logic [8:0]   scan_in = '0;
@@ -94,19 +94,23 @@ module dtf_tb;
   bit regulator_drop;             // good forced low
   bit regulator_target;
   int regulator_count;
+  bit regulator_good;
+  bit good_cut;                   // good forced low from a chosen fab_clk edge
 
   always @(posedge ring_clk) begin
     if (trig_pwr_req !== regulator_target) begin
       regulator_target <= trig_pwr_req;
       regulator_count <= regulator_delay;
     end else if (regulator_drop) begin
-      trig_pwr_good <= 1'b0;
+      regulator_good <= 1'b0;
     end else if (regulator_count != 0) begin
       regulator_count <= regulator_count - 1;
     end else if (!(regulator_stale && !regulator_target)) begin
-      trig_pwr_good <= regulator_target;
+      regulator_good <= regulator_target;
     end
   end
+
+  assign trig_pwr_good = regulator_good && !good_cut;
 
   // FAB_CLK SIDE
   longint      fab_edge;            // edges since fab_rst_n was released
@@ -136,6 +140,8 @@ module dtf_tb;
   bit          good_low_since_req;
   bit          good_seen;
   longint      good_fall_edge = -1;
+  longint      good_rise_edge = -1;
+  longint      req_fall_edge = -1;      // register edge at which trig_pwr_req fell
 
   always @(posedge fab_clk) begin
     bit [1023:0] next_taps;
@@ -200,12 +206,16 @@ module dtf_tb;
         good_low_since_req = 1'b1;
       if (!req_seen && trig_pwr_req === 1'b1 && !good_low_since_req)
         fail("trig_pwr_req rose without trig_pwr_good seen low");
+      if (req_seen && trig_pwr_req === 1'b0)
+        req_fall_edge = fab_edge - 1;
       req_seen = trig_pwr_req;
     end
 
     good_low_run = trig_pwr_good ? 0 : good_low_run + 1;
     if (good_seen && !trig_pwr_good)
       good_fall_edge = fab_edge;
+    if (!good_seen && trig_pwr_good)
+      good_rise_edge = fab_edge;
     good_seen = trig_pwr_good;
 
     // TAP DRIVERS
@@ -795,13 +805,46 @@ module dtf_tb;
   endfunction
 
   // SIGNATURES
+  setting_t settings[$];            // tile writes held for the next load
+
+  function automatic void set_tile(int t, int address, bit [7:0] data);
+    settings.push_back('{t, address, data});
+  endfunction
+
+  // Load the held settings as the register map's signature load does:
+  // recovery off in every tile, tiles up, tile registers, stale sticky bits
+  // cleared, then the enables (bit 8t+c for condition c of tile t).
+  task automatic load_signature(bit [63:0] enables);
+    bit [7:0] value;
+
+    for (int t = 0; t < TILES; t++)
+      post_top(REC_ENABLE + t, 8'h00);
+    if (!host.tiles_on) begin
+      power_up();
+    end else begin
+      post_top(PWR_CTRL, 8'h01);
+      poll_top(PWR_STATUS, 8'h03, 8'h01, 40, "signature load", value);
+    end
+
+    foreach (settings[n])
+      post_tile(settings[n].tile, settings[n].address, settings[n].data);
+    settings.delete();
+    drain();
+
+    for (int t = 0; t < TILES; t++)
+      post_top(REC_STICKY + t, 8'hFF);
+    for (int t = 0; t < TILES; t++)
+      post_top(REC_ENABLE + t, enables[8*t +: 8]);
+    drain();
+  endtask
+
   // Route match input m of tile t from source `source` and make condition c
   // follow it through term j alone.
   function automatic void arm_condition(int t, int c, int j, int m, int source);
-    post_tile(t, XSEL_BASE + m, 8'(source));
-    post_tile(t, CARE_BASE + 16 * j + m / 8, 8'(1 << (m % 8)));
-    post_tile(t, VALUE_BASE + 16 * j + m / 8, 8'(1 << (m % 8)));
-    post_tile(t, ORPLANE_BASE + 4 * c + j / 8, 8'(1 << (j % 8)));
+    set_tile(t, XSEL_BASE + m, 8'(source));
+    set_tile(t, CARE_BASE + 16 * j + m / 8, 8'(1 << (m % 8)));
+    set_tile(t, VALUE_BASE + 16 * j + m / 8, 8'(1 << (m % 8)));
+    set_tile(t, ORPLANE_BASE + 4 * c + j / 8, 8'(1 << (j % 8)));
   endfunction
 
   // Every match input is cared by at least one term, every term by a few
@@ -813,9 +856,9 @@ module dtf_tb;
     int        j;
 
     for (int n = 0; n < 12; n++)
-      post_tile(t, DELAY_BASE + $urandom_range(159), 8'($urandom_range(7)));
+      set_tile(t, DELAY_BASE + $urandom_range(159), 8'($urandom_range(7)));
     for (int m = 0; m < INPUTS; m++)
-      post_tile(t, XSEL_BASE + m, 8'($urandom_range(171)));
+      set_tile(t, XSEL_BASE + m, 8'($urandom_range(171)));
     for (int k = 0; k < 24; k++) begin
       care[k] = 0;
       value[k] = {$urandom, $urandom};
@@ -828,8 +871,8 @@ module dtf_tb;
     for (int k = 0; k < model.pterms; k++)
       for (int b = 0; b < 6; b++)
         if (care[k][8*b +: 8] != 0) begin
-          post_tile(t, CARE_BASE + 16 * k + b, care[k][8*b +: 8]);
-          post_tile(t, VALUE_BASE + 16 * k + b, value[k][8*b +: 8]);
+          set_tile(t, CARE_BASE + 16 * k + b, care[k][8*b +: 8]);
+          set_tile(t, VALUE_BASE + 16 * k + b, value[k][8*b +: 8]);
         end
     for (int k = 0; k < 8; k++)
       rows[k] = 0;
@@ -839,18 +882,18 @@ module dtf_tb;
     end
     for (int k = 0; k < 8; k++)
       for (int b = 0; b * 8 < model.pterms; b++)
-        post_tile(t, ORPLANE_BASE + 4 * k + b, rows[k][8*b +: 8]);
+        set_tile(t, ORPLANE_BASE + 4 * k + b, rows[k][8*b +: 8]);
     for (int q = 0; q < 4; q++) begin
-      post_tile(t, SEQ_CTRL + 4 * q, 8'((t + q) % 4));
-      post_tile(t, SEQ_WINDOW + 4 * q, 8'($urandom_range(1, 12)));
-      post_tile(t, SEQ_RETRY + 4 * q, 8'($urandom_range(1, 12)));
+      set_tile(t, SEQ_CTRL + 4 * q, 8'((t + q) % 4));
+      set_tile(t, SEQ_WINDOW + 4 * q, 8'($urandom_range(1, 12)));
+      set_tile(t, SEQ_RETRY + 4 * q, 8'($urandom_range(1, 12)));
     end
     for (int i = 0; i < 4; i++) begin
-      post_tile(t, HSEL_BASE + 2 * (4 * t + i), 8'($urandom_range(127)));
-      post_tile(t, HCTL_BASE + 2 * (4 * t + i), 8'($urandom_range(1, 7)));
+      set_tile(t, HSEL_BASE + 2 * (4 * t + i), 8'($urandom_range(127)));
+      set_tile(t, HCTL_BASE + 2 * (4 * t + i), 8'($urandom_range(1, 7)));
     end
     for (int i = 0; i < 4; i++)
-      post_tile(t, HCTL_BASE + 2 * ((4 * t + 4 * i + 6) % 32), 8'h04);
+      set_tile(t, HCTL_BASE + 2 * ((4 * t + 4 * i + 6) % 32), 8'h04);
   endfunction
 
   // CAPTURE HELPERS
@@ -935,35 +978,39 @@ module dtf_tb;
   // Drive hub lanes 0 to 7 of tile 0 westward from taps, so every entry's link bits differ.
   function automatic void drive_link_bits();
     for (int l = 0; l < 8; l++) begin
-      post_tile(0, HSEL_BASE + 2 * l, 8'(40 + 9 * l));
-      post_tile(0, HCTL_BASE + 2 * l, 8'h02);
+      set_tile(0, HSEL_BASE + 2 * l, 8'(40 + 9 * l));
+      set_tile(0, HCTL_BASE + 2 * l, 8'h02);
     end
   endfunction
 
   // WORKLOAD
   task automatic test_workload();
-    int       count;
-    int       hits;
-    bit [7:0] value;
+    int        count;
+    int        hits;
+    bit [7:0]  value;
+    bit [63:0] enables;
 
-    power_up();
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       load_random_signature(t);
-    drain();
+      enables[8*t +: 8] = 8'(1 << $urandom_range(7));
+    end
+    load_signature(enables);
     for (int t = 0; t < TILES; t++) begin
       for (int n = 0; n < 3; n++)
         void'(host.post(t + 1, XSEL_BASE + $urandom_range(47), 1'b0, 8'd0));
       void'(host.post(t + 1, ORPLANE_BASE + 4 * $urandom_range(7), 1'b0, 8'd0));
       void'(host.post(t + 1, TILE_PTERMS, 1'b0, 8'd0));
     end
-    for (int t = 0; t < TILES; t += 3)
-      post_top(REC_ENABLE + t, 8'(1 << $urandom_range(7)));
     drain();
 
+    // Sign-off takes the power of this stretch: every term armed, random
+    // taps and one capture entry a cycle, with no ring frame in flight.
     taps_random = 1'b1;
     wait_fab(200);
     top_write(CAP_CTRL, ARM);
+    $display("FIGURE sustained_start_ns %0.3f", $realtime);
     wait_fab(2400);
+    $display("FIGURE sustained_end_ns %0.3f", $realtime);
     top_write(CAP_CTRL, ABORT);
     taps_random = 1'b0;
     capture_status(value);
@@ -983,13 +1030,9 @@ module dtf_tb;
     longint   origin;
     bit [7:0] value;
 
-    power_up();
-
     note("local tap, tile 2 condition 0 from core tap 5");
     arm_condition(2, 0, 0, 0, 5);
-    drain();
-    top_write(REC_ENABLE + 2, 8'h01);
-    top_write(REC_STICKY + 2, 8'hFF);
+    load_signature(64'h01 << 16);
     wait_fab(30);
     flush_log.delete();
     pulse('{tap_index(2, 5)}, '{0}, 1, origin);
@@ -1020,35 +1063,31 @@ module dtf_tb;
     check_flush(origin, 10, 2, "local tap, delay 3");
 
     note("far-end hub source: tile 7 drives lane 3 westward, tile 0 takes it");
-    post_tile(7, HSEL_BASE + 6, 8'd9);
-    post_tile(7, HCTL_BASE + 6, 8'h02);
-    post_tile(0, HCTL_BASE + 6, 8'h04);
+    set_tile(7, HSEL_BASE + 6, 8'd9);
+    set_tile(7, HCTL_BASE + 6, 8'h02);
+    set_tile(0, HCTL_BASE + 6, 8'h04);
     arm_condition(0, 1, 1, 1, 128 + 3);
-    post_top(REC_ENABLE + 2, 8'h00);
-    post_top(REC_ENABLE + 0, 8'h02);
-    drain();
+    load_signature(64'h02);
     wait_fab(40);
     pulse('{tap_index(7, 9)}, '{0}, 1, origin);
     check_flush(origin, 11, 1, "far-end hub source, s = 2");
 
     note("near hub source: tile 1 drives lane 4 westward, tile 0 takes it, s = 0");
-    post_tile(1, HSEL_BASE + 8, 8'd70);
-    post_tile(1, HCTL_BASE + 8, 8'h02);
-    post_tile(0, HCTL_BASE + 8, 8'h04);
+    set_tile(1, HSEL_BASE + 8, 8'd70);
+    set_tile(1, HCTL_BASE + 8, 8'h02);
+    set_tile(0, HCTL_BASE + 8, 8'h04);
     arm_condition(0, 3, 3, 3, 128 + 4);
-    post_top(REC_ENABLE + 0, 8'h08);
-    drain();
+    load_signature(64'h08);
     wait_fab(40);
     pulse('{tap_index(1, 70)}, '{0}, 1, origin);
     check_flush(origin, 9, 1, "near hub source, s = 0");
 
     note("hub source through every compensation delay: tile 2 drives lane 13 westward, tile 1 takes it, s = 0");
-    post_tile(2, HSEL_BASE + 26, 8'd33);
-    post_tile(2, HCTL_BASE + 26, 8'h02);
-    post_tile(1, HCTL_BASE + 26, 8'h04);
+    set_tile(2, HSEL_BASE + 26, 8'd33);
+    set_tile(2, HCTL_BASE + 26, 8'h02);
+    set_tile(1, HCTL_BASE + 26, 8'h04);
     arm_condition(1, 4, 4, 4, 128 + 13);
-    post_top(REC_ENABLE + 0, 8'h00);
-    post_top(REC_ENABLE + 1, 8'h10);
+    load_signature(64'h10 << 8);
     for (int k = 0; k < 8; k++) begin
       post_tile(1, DELAY_BASE + 128 + 13, 8'(k));
       drain();
@@ -1059,8 +1098,7 @@ module dtf_tb;
 
     note("tile 0 match input 30 takes each uncore tap in turn");
     arm_condition(0, 5, 5, 30, 64);
-    post_top(REC_ENABLE + 1, 8'h00);
-    post_top(REC_ENABLE + 0, 8'h20);
+    load_signature(64'h20);
     for (int i = 0; i < 64; i++) begin
       if (i > 0)
         post_tile(0, XSEL_BASE + 30, 8'(64 + i));
@@ -1071,13 +1109,12 @@ module dtf_tb;
     end
 
     note("alignment: local core tap 20 with delay 2 + s = 4 against the far-end lane");
-    post_tile(0, XSEL_BASE + 2, 8'd20);
-    post_tile(0, DELAY_BASE + 20, 8'd4);
-    post_tile(0, CARE_BASE + 16 * 2, 8'h06);
-    post_tile(0, VALUE_BASE + 16 * 2, 8'h06);
-    post_tile(0, ORPLANE_BASE + 4 * 2, 8'h04);
-    post_top(REC_ENABLE + 0, 8'h04);
-    drain();
+    set_tile(0, XSEL_BASE + 2, 8'd20);
+    set_tile(0, DELAY_BASE + 20, 8'd4);
+    set_tile(0, CARE_BASE + 16 * 2, 8'h06);
+    set_tile(0, VALUE_BASE + 16 * 2, 8'h06);
+    set_tile(0, ORPLANE_BASE + 4 * 2, 8'h04);
+    load_signature(64'h04);
     wait_fab(40);
     pulse('{tap_index(7, 9), tap_index(0, 20)}, '{0, 0}, 1, origin);
     check_flush(origin, 11, 1, "local delay 4 aligned with s = 2");
@@ -1087,10 +1124,8 @@ module dtf_tb;
     check_flush(origin, 11, 0, "local tap one cycle early");
 
     note("a set beats a clear in the same cycle");
-    post_top(REC_ENABLE + 0, 8'h00);
-    post_top(REC_ENABLE + 2, 8'h01);
-    post_tile(2, DELAY_BASE + 5, 8'd0);
-    drain();
+    set_tile(2, DELAY_BASE + 5, 8'd0);
+    load_signature(64'h01 << 16);
     tap_rest[tap_index(2, 5)] = 1'b1;
     wait_fab(40);
     top_write(REC_STICKY + 2, 8'h01);
@@ -1129,32 +1164,32 @@ module dtf_tb;
                '{1, 1, 1, 0, 0, 0, 1, 1},
                '{2, 2, 2, 1, 1, 1, 0, 0},
                '{2, 2, 2, 1, 1, 1, 0, 0}};
-    power_up();
 
     note("lane t carries core tap t + 10 of tile t both ways; every tile takes the other lanes");
     for (int t = 0; t < TILES; t++) begin
-      post_tile(t, HSEL_BASE + 2 * t, 8'(t + 10));
+      set_tile(t, HSEL_BASE + 2 * t, 8'(t + 10));
       for (int l = 0; l < TILES; l++)
         if (l == t)
-          post_tile(t, HCTL_BASE + 2 * l, 8'h03);
+          set_tile(t, HCTL_BASE + 2 * l, 8'h03);
         else if (l > t)
-          post_tile(t, HCTL_BASE + 2 * l, 8'h04);
+          set_tile(t, HCTL_BASE + 2 * l, 8'h04);
       rows = 8'hFF & ~(8'd1 << t);
       for (int a = 0; a < TILES; a++)
         if (a != t) begin
-          post_tile(t, XSEL_BASE + a, 8'(128 + a));
-          post_tile(t, CARE_BASE + 16 * a, 8'(1 << a));
-          post_tile(t, VALUE_BASE + 16 * a, 8'(1 << a));
+          set_tile(t, XSEL_BASE + a, 8'(128 + a));
+          set_tile(t, CARE_BASE + 16 * a, 8'(1 << a));
+          set_tile(t, VALUE_BASE + 16 * a, 8'(1 << a));
         end
-      post_tile(t, ORPLANE_BASE, rows);
+      set_tile(t, ORPLANE_BASE, rows);
     end
-    drain();
+    load_signature(64'h01);
 
     for (int b = 0; b < TILES; b++) begin
-      if (b > 0)
+      if (b > 0) begin
         post_top(REC_ENABLE + b - 1, 8'h00);
-      post_top(REC_ENABLE + b, 8'h01);
-      drain();
+        post_top(REC_ENABLE + b, 8'h01);
+        drain();
+      end
       wait_fab(30);
       flush_log.delete();
       for (int a = 0; a < TILES; a++)
@@ -1163,29 +1198,26 @@ module dtf_tb;
           check_flush(origin, 9 + stages[a][b], 1, $sformatf("lane %0d from tile %0d to tile %0d", a, a, b));
         end
     end
-    post_top(REC_ENABLE + 7, 8'h00);
 
     note("two drivers on one lane: the tile nearer the destination wins");
-    post_tile(1, HSEL_BASE + 16, 8'd30);
-    post_tile(1, HCTL_BASE + 16, 8'h01);
-    post_tile(2, HSEL_BASE + 16, 8'd31);
-    post_tile(2, HCTL_BASE + 16, 8'h01);
-    post_tile(6, HSEL_BASE + 18, 8'd32);
-    post_tile(6, HCTL_BASE + 18, 8'h02);
-    post_tile(5, HSEL_BASE + 18, 8'd33);
-    post_tile(5, HCTL_BASE + 18, 8'h02);
-    post_tile(3, HCTL_BASE + 18, 8'h04);
-    post_tile(5, XSEL_BASE + 8, 8'(128 + 8));
-    post_tile(5, CARE_BASE + 16 * 8 + 1, 8'h01);
-    post_tile(5, VALUE_BASE + 16 * 8 + 1, 8'h01);
-    post_tile(5, ORPLANE_BASE + 4 + 1, 8'h01);
-    post_tile(3, XSEL_BASE + 9, 8'(128 + 9));
-    post_tile(3, CARE_BASE + 16 * 9 + 1, 8'h02);
-    post_tile(3, VALUE_BASE + 16 * 9 + 1, 8'h02);
-    post_tile(3, ORPLANE_BASE + 4 + 1, 8'h02);
-    post_top(REC_ENABLE + 5, 8'h02);
-    post_top(REC_ENABLE + 3, 8'h02);
-    drain();
+    set_tile(1, HSEL_BASE + 16, 8'd30);
+    set_tile(1, HCTL_BASE + 16, 8'h01);
+    set_tile(2, HSEL_BASE + 16, 8'd31);
+    set_tile(2, HCTL_BASE + 16, 8'h01);
+    set_tile(6, HSEL_BASE + 18, 8'd32);
+    set_tile(6, HCTL_BASE + 18, 8'h02);
+    set_tile(5, HSEL_BASE + 18, 8'd33);
+    set_tile(5, HCTL_BASE + 18, 8'h02);
+    set_tile(3, HCTL_BASE + 18, 8'h04);
+    set_tile(5, XSEL_BASE + 8, 8'(128 + 8));
+    set_tile(5, CARE_BASE + 16 * 8 + 1, 8'h01);
+    set_tile(5, VALUE_BASE + 16 * 8 + 1, 8'h01);
+    set_tile(5, ORPLANE_BASE + 4 + 1, 8'h01);
+    set_tile(3, XSEL_BASE + 9, 8'(128 + 9));
+    set_tile(3, CARE_BASE + 16 * 9 + 1, 8'h02);
+    set_tile(3, VALUE_BASE + 16 * 9 + 1, 8'h02);
+    set_tile(3, ORPLANE_BASE + 4 + 1, 8'h02);
+    load_signature((64'h02 << 40) | (64'h02 << 24));
     wait_fab(40);
     flush_log.delete();
     pulse('{tap_index(1, 30)}, '{0}, 1, origin);
@@ -1453,10 +1485,10 @@ module dtf_tb;
         break;
       end
 
-    power_up();
     arm_condition(0, 0, 0, 0, 3);
     drive_link_bits();
     load_random_signature(4);
+    load_signature(64'h0);
     post_top(CAP_TRIG + 0, 8'h01);
     post_top(CAP_POST, 8'd20);
     drain();
@@ -1519,6 +1551,7 @@ module dtf_tb;
 
     note("trigger from tile 5 condition 6, post count 4");
     arm_condition(5, 6, 0, 0, 3);
+    load_signature(64'h0);
     post_top(CAP_TRIG + 0, 8'h00);
     post_top(CAP_TRIG + 5, 8'h40);
     post_top(CAP_POST, 8'd4);
@@ -1601,9 +1634,8 @@ module dtf_tb;
       fail($sformatf("read-out after BIST gave %0d beats", beats.size()));
 
     note("capture after BIST reads back the fresh entries");
-    power_up();
     drive_link_bits();
-    drain();
+    load_signature(64'h0);
     taps_random = 1'b1;
     wait_fab(50);
     top_write(CAP_CTRL, ARM);
@@ -1618,6 +1650,16 @@ module dtf_tb;
   endtask
 
   // POWER
+  // Power sequencer steps in fab_clk cycles. The sequencer acts on a change of
+  // trig_pwr_good two edges after the synchronizer first samples it.
+  localparam int GOOD_EDGES        = 2;
+  localparam int TILE_RESET_CYCLES = 16;
+  localparam int SETTLE_CYCLES     = 4;
+  localparam int QUIESCE_CYCLES    = 33;   // on a quiet ring, 32 if the quiesce was already on
+  localparam int JOIN_CYCLES       = 9;
+  localparam int RESET_DOWN_CYCLES = 12;
+  localparam int CLOCK_DOWN_CYCLES = 9;
+
   task automatic power_readback();
     for (int t = 0; t < TILES; t++)
       for (int i = 0; i < 16; i++)
@@ -1627,12 +1669,15 @@ module dtf_tb;
   endtask
 
   task automatic test_power();
-    int       fault_offsets[$];
+    int       fault_steps[$];
     bit [7:0] value;
     bit       accepted;
     longint   fall;
     longint   last_flush;
+    longint   fault_edge;
     int       req_rises;
+    int       expected;
+    int       join_start;
 
     note("power-up and power-down under back-to-back frames");
     traffic_on = 1'b1;
@@ -1686,9 +1731,8 @@ module dtf_tb;
     host.either = 1'b0;
 
     note("good falls while the tiles are up");
-    post_tile(0, ORPLANE_BASE, 8'h01);
-    post_top(REC_ENABLE, 8'h01);
-    drain();
+    set_tile(0, ORPLANE_BASE, 8'h01);
+    load_signature(64'h01);
     wait_fab(40);
     if (flush_req !== 1'b1)
       fail("flush_req low with an always-true condition enabled");
@@ -1696,6 +1740,7 @@ module dtf_tb;
     host.either = 1'b1;
     host.tiles_on = 1'b0;
     good_fall_edge = -1;
+    req_fall_edge = -1;
     regulator_drop = 1'b1;
     while (good_fall_edge < 0)
       @(posedge fab_clk);
@@ -1705,9 +1750,12 @@ module dtf_tb;
     last_flush = -1;
     foreach (flush_log[n])
       last_flush = flush_log[n];
-    if (last_flush > fall + 8)
-      fail($sformatf("flush_req still set %0d cycles after trig_pwr_good fell", last_flush - fall));
+    if (last_flush != fall + GOOD_EDGES + 3)
+      fail($sformatf("last flush_req %0d cycles after trig_pwr_good fell, expected %0d", last_flush - fall, GOOD_EDGES + 3));
     poll_top(PWR_STATUS, 8'h1B, 8'h10, 40, "power fault", value);
+    expected = GOOD_EDGES + QUIESCE_CYCLES + RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES;
+    if (req_fall_edge - fall != expected)
+      fail($sformatf("trig_pwr_req fell %0d cycles after a fault with the tiles up, expected %0d", req_fall_edge - fall, expected));
     drain();
     model.power_down();
     model.pwr_ctrl = 1'b0;
@@ -1728,10 +1776,25 @@ module dtf_tb;
     if (flush_req !== 1'b0)
       fail("flush_req set after a power-up that should have reset the tiles");
 
-    note("PWR_CTRL written during a transition");
+    // The clamps close and tile reset is asserted in one step, so the last
+    // flush of an always-true condition in tile 7 times the reset and clock
+    // stop waits that end with the request.
+    note("power-down with tile 7 flushing every cycle");
+    set_tile(7, ORPLANE_BASE, 8'h01);
+    load_signature(64'h01 << 56);
+    wait_fab(40);
+    if (flush_req !== 1'b1)
+      fail("flush_req low with an always-true condition in tile 7");
     regulator_delay = 80;
-    top_write(REC_ENABLE, 8'h00);
+    flush_log.delete();
+    req_fall_edge = -1;
     power_down();
+    last_flush = flush_log.size() > 0 ? flush_log[flush_log.size() - 1] : -1;
+    expected = RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES - (7 + 1) - 2;   // tile 7's clamp, then two transport stages
+    if (req_fall_edge - last_flush != expected)
+      fail($sformatf("trig_pwr_req fell %0d cycles after the last flush from tile 7, expected %0d", req_fall_edge - last_flush, expected));
+
+    note("PWR_CTRL written during a transition");
     host.either = 1'b1;
     access(0, PWR_CTRL, 1'b1, 8'h01, accepted, value, EXPECT_ACCEPT);
     access(0, PWR_CTRL, 1'b1, 8'h00, accepted, value, EXPECT_EITHER);
@@ -1745,27 +1808,71 @@ module dtf_tb;
     drain();
     model.power_down();
     host.either = 1'b0;
-    regulator_delay = 6;
     void'(host.post(3, DELAY_BASE, 1'b0, 8'd0));
     drain();
 
-    // The regulator moves good on ring_clk edges and the sequencer takes it
-    // through a synchronizer. A sweep of offsets puts the fault in each of
-    // tile reset, settle, quiesce and join.
+    // No frame may enter the internal ring from here to the fall of the
+    // request, since one would stretch the quiesce waits.
+    note("ON cleared before good rises: the power-up runs to its end, then the power-down");
+    while (trig_pwr_good !== 1'b0)
+      @(posedge fab_clk);
+    host.either = 1'b1;
+    good_rise_edge = -1;
+    req_fall_edge = -1;
+    access(0, PWR_CTRL, 1'b1, 8'h01, accepted, value, EXPECT_ACCEPT);
+    while (trig_pwr_req !== 1'b1)
+      @(posedge fab_clk);
+    access(0, PWR_CTRL, 1'b1, 8'h00, accepted, value, EXPECT_ACCEPT);
+    if (good_rise_edge >= 0)
+      fail("trig_pwr_good rose before ON was cleared");
+    while (req_fall_edge < 0)
+      @(posedge fab_clk);
+    expected = GOOD_EDGES + TILE_RESET_CYCLES + SETTLE_CYCLES + QUIESCE_CYCLES + JOIN_CYCLES + 1
+               + QUIESCE_CYCLES + RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES;
+    if (req_fall_edge - good_rise_edge != expected)
+      fail($sformatf("trig_pwr_req fell %0d cycles after trig_pwr_good rose, expected %0d", req_fall_edge - good_rise_edge, expected));
+    poll_top(PWR_STATUS, 8'h0B, 8'h00, 4, "power-down after a power-up with ON cleared", value);
+    drain();
+    model.power_down();
+    host.either = 1'b0;
+    regulator_delay = 6;
+
+    // Good is cut at a chosen fab_clk edge, so the sequencer sees the fall a
+    // known number of cycles into the power-up. The wait until the request
+    // falls shows the step it hit, because a fall before the clamps open goes
+    // straight to tile reset and a later one quiesces first.
     note("good falls at each step of a power-up");
-    fault_offsets = '{2, 6, 10, 13, 16, 19, 22, 26, 34, 50, 54, 58, 62, 66, 70};
-    foreach (fault_offsets[n]) begin
+    join_start = TILE_RESET_CYCLES + SETTLE_CYCLES + QUIESCE_CYCLES;
+    fault_steps = '{2, 16, 17, 20, 21, join_start, join_start + 1, join_start + JOIN_CYCLES, join_start + JOIN_CYCLES + 1, 70};
+    foreach (fault_steps[n]) begin
       host.either = 1'b1;
       flush_check = 1'b0;
+      good_rise_edge = -1;
+      good_fall_edge = -1;
+      req_fall_edge = -1;
       void'(host.post(0, PWR_CTRL, 1'b1, 8'h01, EXPECT_ACCEPT));
-      while (trig_pwr_good !== 1'b1)
-        @(posedge fab_clk);
-      wait_fab(fault_offsets[n]);
+      while (good_rise_edge < 0 || fab_edge < good_rise_edge + fault_steps[n] - 2)
+        @(negedge fab_clk);
+      @(posedge fab_clk);
+      good_cut <= 1'b1;
       regulator_drop = 1'b1;
-      poll_top(PWR_STATUS, 8'h1B, 8'h10, 40, $sformatf("fault %0d cycles after good", fault_offsets[n]), value);
+      poll_top(PWR_STATUS, 8'h1B, 8'h10, 40, $sformatf("fault %0d cycles into the power-up", fault_steps[n]), value);
+      if (good_fall_edge - good_rise_edge != fault_steps[n])
+        fail($sformatf("good cut %0d cycles after it rose, meant %0d", good_fall_edge - good_rise_edge, fault_steps[n]));
+      fault_edge = good_fall_edge + GOOD_EDGES;
+      if (fault_steps[n] <= join_start)
+        expected = RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES;
+      else if (fault_steps[n] <= join_start + JOIN_CYCLES)
+        expected = QUIESCE_CYCLES - 1 + RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES;
+      else
+        expected = QUIESCE_CYCLES + RESET_DOWN_CYCLES + CLOCK_DOWN_CYCLES;
+      if (req_fall_edge - fault_edge != expected)
+        fail($sformatf("fault %0d cycles into the power-up: trig_pwr_req fell after %0d cycles, expected %0d",
+                       fault_steps[n], req_fall_edge - fault_edge, expected));
       drain();
       model.power_down();
       model.pwr_ctrl = 1'b0;
+      good_cut <= 1'b0;
       regulator_drop = 1'b0;
       wait_ring(10);
       top_write(PWR_STATUS, 8'h10);
@@ -1789,11 +1896,9 @@ module dtf_tb;
     int       id;
     int       offsets[$];
 
-    power_up();
     load_random_signature(1);
     drive_link_bits();
-    post_top(REC_ENABLE + 1, 8'h81);
-    drain();
+    load_signature(64'h81 << 8);
     taps_random = 1'b1;
     top_write(CAP_CTRL, ARM);
 
@@ -2001,9 +2106,9 @@ module dtf_tb;
     bit [7:0] value;
     longint   origin;
 
-    power_up();
     arm_condition(0, 0, 0, 0, 3);
     drive_link_bits();
+    load_signature(64'h0);
     post_top(CAP_TRIG + 0, 8'h01);
     drain();
     random_mask = '1;
@@ -2198,26 +2303,24 @@ module dtf_tb;
     int     held_b[$];
     int     held_flush[$];
 
-    power_up();
     note("tile 5: a is core tap 1 (term 0), b is core tap 2 (term 1); each sequencer gets a and b");
-    post_tile(5, XSEL_BASE + 0, 8'd1);
-    post_tile(5, XSEL_BASE + 1, 8'd2);
-    post_tile(5, CARE_BASE, 8'h01);
-    post_tile(5, VALUE_BASE, 8'h01);
-    post_tile(5, CARE_BASE + 16, 8'h02);
-    post_tile(5, VALUE_BASE + 16, 8'h02);
+    set_tile(5, XSEL_BASE + 0, 8'd1);
+    set_tile(5, XSEL_BASE + 1, 8'd2);
+    set_tile(5, CARE_BASE, 8'h01);
+    set_tile(5, VALUE_BASE, 8'h01);
+    set_tile(5, CARE_BASE + 16, 8'h02);
+    set_tile(5, VALUE_BASE + 16, 8'h02);
     for (int s = 0; s < 4; s++) begin
-      post_tile(5, ORPLANE_BASE + 4 * (2 * s), 8'h01);
-      post_tile(5, ORPLANE_BASE + 4 * (2 * s + 1), 8'h02);
+      set_tile(5, ORPLANE_BASE + 4 * (2 * s), 8'h01);
+      set_tile(5, ORPLANE_BASE + 4 * (2 * s + 1), 8'h02);
     end
-    post_tile(5, SEQ_CTRL + 0, 8'h01);
-    post_tile(5, SEQ_CTRL + 4, 8'h02);
-    post_tile(5, SEQ_CTRL + 8, 8'h03);
+    set_tile(5, SEQ_CTRL + 0, 8'h01);
+    set_tile(5, SEQ_CTRL + 4, 8'h02);
+    set_tile(5, SEQ_CTRL + 8, 8'h03);
+    set_tile(5, SEQ_WINDOW + 0, 8'd1);
+    load_signature(64'h01 << 40);
 
     note("ordering window 1");
-    post_tile(5, SEQ_WINDOW + 0, 8'd1);
-    post_top(REC_ENABLE + 5, 8'h01);
-    drain();
     sequence_case('{0}, '{1}, '{8}, "window 1, b one cycle after a");
     sequence_case('{0}, '{2}, '{}, "window 1, b two cycles after a");
     sequence_case('{0}, '{0}, '{}, "window 1, b with a");
@@ -2369,11 +2472,11 @@ module dtf_tb;
         care = 8'(1 << ((k + shift) % 8));
         for (int b = 0; b < 6; b++)
           if (model.care[t][first + k][8*b +: 8] != care)
-            post_tile(t, CARE_BASE + 16 * (first + k) + b, care);
+            set_tile(t, CARE_BASE + 16 * (first + k) + b, care);
         for (int b = 0; b < 3; b++) begin
           row = 8'((24'd1 << (first + k)) >> (8 * b));
           if (model.orplane[t][k][8*b +: 8] != row)
-            post_tile(t, ORPLANE_BASE + 4 * k + b, row);
+            set_tile(t, ORPLANE_BASE + 4 * k + b, row);
         end
       end
   endfunction
@@ -2413,14 +2516,12 @@ module dtf_tb;
   endtask
 
   task automatic test_datapath();
-    power_up();
-
     note("every tile drives every hub lane both ways; tiles 0 to 6 take the lanes from the east, tile 7 from the west");
     for (int t = 0; t < TILES; t++)
       for (int l = 0; l < LANES; l++)
-        post_tile(t, HCTL_BASE + 2 * l, t == TILES - 1 ? 8'h03 : 8'h07);
+        set_tile(t, HCTL_BASE + 2 * l, t == TILES - 1 ? 8'h03 : 8'h07);
     load_nor_terms(0, 0);
-    drain();
+    load_signature(64'h0);
 
     taps_sparse = 1'b1;
     taps_random = 1'b1;
@@ -2428,6 +2529,7 @@ module dtf_tb;
       if (c == 5) begin
         note("conditions move to terms 4 to 11, each on the next row of inputs");
         load_nor_terms(4, 1);
+        load_signature(64'h0);
       end
       note($sformatf("crossbar setting %0d", c));
       sweep_step(c);

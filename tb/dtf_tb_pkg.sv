@@ -58,6 +58,12 @@ package dtf_tb_pkg;
   localparam int RX_ANY    = 2;
 
   typedef struct packed {
+    int       tile;
+    int       address;
+    bit [7:0] data;
+  } setting_t;
+
+  typedef struct packed {
     bit [39:0] bytes;        // byte k at 8k
     int        length;
     int        outcome;
