@@ -27,9 +27,9 @@ $(NETLIST_WORK)/dtf_top_%.v: build/dtf_top/results/asap7/dtf_top/base/%.odb
 # scripts as a missing file, so that the check fails rather than being skipped.
 netlist_input = $(if $(wildcard $(1))$(findstring $(NETLIST_WORK)/,$(1)),$(1))
 
-.PHONY: netlist-checks netlist-faults scan-shift scan-shift-tile scan-shift-top xprop power-down
+.PHONY: netlist-checks netlist-faults scan-shift scan-shift-tile scan-shift-top xprop power-down bist-netlist
 .PHONY: flat-timing flat-timing-slow flat-timing-fast
-netlist-checks: scan-shift xprop power-down flat-timing
+netlist-checks: scan-shift xprop power-down bist-netlist flat-timing
 
 # SCAN SHIFT
 scan-shift: scan-shift-tile scan-shift-top
@@ -47,9 +47,16 @@ xprop: $(call netlist_input,$(TOP_NETLIST))
 	python3 scripts/xprop.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/xprop
 
 # POWER-DOWN RUN
+# Four runs of one build: full signature loads of tiles 0 and 7, a power-down
+# under ring traffic and a fall of trig_pwr_good, at most NETLIST_THREADS at once.
 power-down: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
-	python3 scripts/power_down.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) \
-	  --work $(NETLIST_WORK)/power_down
+	python3 scripts/power_down.py --timeout $(NETLIST_TIMEOUT) --threads $(NETLIST_THREADS) --netlist $(TOP_NETLIST) \
+	  --tile-netlist $(TILE_NETLIST) --work $(NETLIST_WORK)/power_down
+
+# MEMORY BIST
+# March C- started and read through the ring, with the tiles unpowered.
+bist-netlist: $(call netlist_input,$(TOP_NETLIST))
+	python3 scripts/bist.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/bist
 
 # FLAT TIMING
 # One corner a session. The tile's SPEF is read once for each copy.
@@ -86,8 +93,8 @@ expect_fail = \
 	  || { cat $(2).log; echo "FAIL $(2): no FAIL $(3)"; exit 1; }; \
 	echo "PASS $(notdir $(2)) caught: $$caught"
 
-.PHONY: scan-shift-faults xprop-faults power-down-faults flat-timing-faults
-netlist-faults: scan-shift-faults xprop-faults power-down-faults flat-timing-faults
+.PHONY: scan-shift-faults xprop-faults power-down-faults bist-netlist-faults flat-timing-faults
+netlist-faults: scan-shift-faults xprop-faults power-down-faults bist-netlist-faults flat-timing-faults
 
 scan-shift-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(FAULT_WORK)
@@ -105,11 +112,44 @@ xprop-faults: $(call netlist_input,$(TOP_NETLIST))
 	@$(call expect_fail,python3 scripts/xprop.py --netlist $(FAULT_WORK)/top_flush_open.v \
 	  --work $(FAULT_WORK)/xprop_flush_open,$(FAULT_WORK)/xprop_flush_open,flush_req)
 
-power-down-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
+# Each case runs the one power-down run that its check belongs to. The cases
+# are separate targets, so make -j runs them side by side.
+POWER_DOWN_FAULTS := config-open clamp-open bypass-stuck quiesce-stuck fault-lost
+.PHONY: power-down-fault-copies $(addprefix power-down-fault-,$(POWER_DOWN_FAULTS))
+power-down-faults: $(addprefix power-down-fault-,$(POWER_DOWN_FAULTS))
+
+power-down-fault-copies: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(FAULT_WORK)
-	python3 scripts/power_down_faults.py $(TILE_NETLIST) $(FAULT_WORK)/tile_config_open.v
-	@$(call expect_fail,python3 scripts/power_down.py --netlist $(TOP_NETLIST) --tile-netlist $(FAULT_WORK)/tile_config_open.v \
-	  --work $(FAULT_WORK)/power_down_config_open,$(FAULT_WORK)/power_down_config_open,(signature|tile_outputs))
+	python3 scripts/power_down_faults.py $(TILE_NETLIST) $(TOP_NETLIST) $(FAULT_WORK)
+
+power_down_fault = python3 scripts/power_down.py --threads 1 --runs $(1) --netlist $(2) --tile-netlist $(3) --work $(4)
+
+power-down-fault-config-open: power-down-fault-copies
+	@$(call expect_fail,$(call power_down_fault,load_tile0,$(TOP_NETLIST),$(FAULT_WORK)/tile_config_open.v,$(FAULT_WORK)/power_down_config_open),$(FAULT_WORK)/power_down_config_open,(signature|tile_outputs))
+
+power-down-fault-clamp-open: power-down-fault-copies
+	@$(call expect_fail,$(call power_down_fault,traffic,$(FAULT_WORK)/top_clamp_open.v,$(TILE_NETLIST),$(FAULT_WORK)/power_down_clamp_open),$(FAULT_WORK)/power_down_clamp_open,clamps)
+
+power-down-fault-bypass-stuck: power-down-fault-copies
+	@$(call expect_fail,$(call power_down_fault,traffic,$(FAULT_WORK)/top_bypass_stuck.v,$(TILE_NETLIST),$(FAULT_WORK)/power_down_bypass_stuck),$(FAULT_WORK)/power_down_bypass_stuck,bypass)
+
+power-down-fault-quiesce-stuck: power-down-fault-copies
+	@$(call expect_fail,$(call power_down_fault,traffic,$(FAULT_WORK)/top_quiesce_stuck.v,$(TILE_NETLIST),$(FAULT_WORK)/power_down_quiesce_stuck),$(FAULT_WORK)/power_down_quiesce_stuck,traffic)
+
+power-down-fault-fault-lost: power-down-fault-copies
+	@$(call expect_fail,$(call power_down_fault,fault,$(FAULT_WORK)/top_fault_lost.v,$(TILE_NETLIST),$(FAULT_WORK)/power_down_fault_lost),$(FAULT_WORK)/power_down_fault_lost,power_fault)
+
+# A stuck-at-1 cell in both SRAM models must set both fail bits in both runs,
+# and a BIST address bit held at 0 must break the March C- order at the pins.
+bist_stuck_caught := fail_bits: run 1: BIST_STATUS 0e, FAIL_A 1, FAIL_B 1; run 2: BIST_STATUS 0e, FAIL_A 1, FAIL_B 1
+
+bist-netlist-faults: $(call netlist_input,$(TOP_NETLIST))
+	mkdir -p $(FAULT_WORK)
+	@$(call expect_fail,python3 scripts/bist.py --sram-stuck --netlist $(TOP_NETLIST) \
+	  --work $(FAULT_WORK)/bist_sram_stuck,$(FAULT_WORK)/bist_sram_stuck,$(bist_stuck_caught))
+	python3 scripts/bist_faults.py $(TOP_NETLIST) $(FAULT_WORK)/top_bist_address.v
+	@$(call expect_fail,python3 scripts/bist.py --netlist $(FAULT_WORK)/top_bist_address.v \
+	  --work $(FAULT_WORK)/bist_address_stuck,$(FAULT_WORK)/bist_address_stuck,march)
 
 # A 300 ps fab_clk cannot be met, and a missing tile netlist stops the run.
 flat-timing-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
