@@ -78,6 +78,19 @@ foreach iterm [$fab_net getITerms] {
   }
 }
 
+# A stretch with more registers than one local tree keeps within its skew
+# is halved across its longer side until each part has at most 160.
+proc split_zone {name entries} {
+  if {[llength $entries] <= 160} { return [list $name $entries] }
+  set xs [lmap entry $entries { lindex $entry 1 }]
+  set ys [lmap entry $entries { lindex $entry 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_zone ${name}_0 [lrange $sorted 0 [expr {$half - 1}]]] [split_zone ${name}_1 [lrange $sorted $half end]]
+}
+
 proc centroid {entries} {
   set sum_x 0.0
   set sum_y 0.0
@@ -102,22 +115,26 @@ proc zone_root {name input_net entries} {
 }
 
 # REPEATED WIRES
-# A wire runs up or down first, then along the band, with evenly spaced
-# BUFx16f where it is longer than the repeater pitch. The last net reaches
-# the far end.
+# A wire has two legs, up or down and along the band, in the given order,
+# with evenly spaced BUFx16f where it is longer than the repeater pitch.
+# The last net reaches the far end.
 set ::repeater_pitch 100.0
-proc run_wire {name net x0 y0 x1 y1} {
+proc run_wire {name net x0 y0 x1 y1 {order rise_first}} {
   set rise [expr {abs($y1 - $y0)}]
-  set length [expr {$rise + abs($x1 - $x0)}]
+  set run [expr {abs($x1 - $x0)}]
+  set length [expr {$rise + $run}]
   set count [expr {int(ceil($length / $::repeater_pitch)) - 1}]
   for {set i 1} {$i <= $count} {incr i} {
     set along [expr {$length * $i / ($count + 1)}]
-    if {$along <= $rise} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    set first [expr {$order eq "rise_first" ? $rise : $run}]
+    set step_x [expr {$x1 > $x0 ? 1 : -1}]
+    set step_y [expr {$y1 > $y0 ? 1 : -1}]
+    if {$order eq "rise_first"} {
+      set x [expr {$along <= $rise ? $x0 : $x0 + $step_x * ($along - $rise)}]
+      set y [expr {$along <= $rise ? $y0 + $step_y * $along : $y1}]
     } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
-      set y $y1
+      set x [expr {$along <= $run ? $x0 + $step_x * $along : $x1}]
+      set y [expr {$along <= $run ? $y0 : $y0 + $step_y * ($along - $run)}]
     }
     set net [output_net [new_buffer BUFx16f_ASAP7_75t_R ${name}_repeater_$i $net $x $y]]
   }
@@ -125,17 +142,19 @@ proc run_wire {name net x0 y0 x1 y1} {
 }
 
 # BINARY TREE
-# Leaves are {x name}, sorted by x. Each inner node is a buffer in the
+# Leaves are {x y name}, sorted by x. Each inner node is a buffer in the
 # band, midway over its leaves, so that equally spaced leaves see equal
-# paths. Returns the net that reaches each leaf.
+# paths. A leaf's wire runs along the band and then to the leaf itself,
+# repeated like the rest, so that no clock wire is left long and slow.
+# Returns the net that reaches each leaf.
 proc build_tree {name net from_x y leaves} {
+  if {[llength $leaves] == 1} {
+    lassign [lindex $leaves 0] leaf_x leaf_y leaf
+    return [dict create $leaf [run_wire $name $net $from_x $y $leaf_x $leaf_y run_first]]
+  }
   set xs [lmap leaf $leaves { lindex $leaf 0 }]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set net [run_wire $name $net $from_x $y $x $y]
-  if {[llength $leaves] == 1} {
-    return [dict create [lindex $leaves 0 1] [list $net $x]]
-  }
-  set node [new_buffer BUFx16f_ASAP7_75t_R $name $net $x $y]
+  set node [new_buffer BUFx16f_ASAP7_75t_R $name [run_wire $name $net $from_x $y $x $y] $x $y]
   set half [expr {([llength $leaves] + 1) / 2}]
   set reached [build_tree ${name}_0 [output_net $node] $x $y [lrange $leaves 0 [expr {$half - 1}]]]
   return [dict merge $reached [build_tree ${name}_1 [output_net $node] $x $y [lrange $leaves $half end]]]
@@ -157,23 +176,21 @@ set split [new_buffer BUFx16f_ASAP7_75t_R clock_split $trunk_net $split_x $north
 set split_net [output_net $split]
 
 # TILE TREE
-# Leaves at the tiles' clock pins, one tile pitch apart
+# Leaves at the tiles' clock gates, which the placer put beside the tiles'
+# clock pins, one tile pitch apart
 set tile_leaves {}
 for {set t 0} {$t < 8} {incr t} {
-  set tile_pin [[lindex $tiles $t] findITerm fab_clk]
-  lassign [$tile_pin getAvgXY] found pin_x pin_y
-  lappend tile_leaves [list [to_microns $pin_x] $t]
+  set gate_box [[[dict get $gates $t] getInst] getBBox]
+  lappend tile_leaves [list [to_microns [$gate_box xMin]] [to_microns [$gate_box yMax]] $t]
 }
 set tile_nets [build_tree clock_tile_tree $split_net $split_x $north_y $tile_leaves]
 
 for {set t 0} {$t < 8} {incr t} {
-  lassign [dict get $tile_nets $t] leaf_net leaf_x
+  lassign [lindex $tile_leaves $t] leaf_x leaf_y
 
   # Tile clock gate
   set gate_pin [dict get $gates $t]
-  set gate_box [[$gate_pin getInst] getBBox]
-  set gate_driver [new_buffer BUFx4_ASAP7_75t_R clock_gate_feed_$t $leaf_net \
-    [to_microns [$gate_box xMin]] [to_microns [$gate_box yMax]]]
+  set gate_driver [new_buffer BUFx4_ASAP7_75t_R clock_gate_feed_$t [dict get $tile_nets $t] $leaf_x $leaf_y]
   $gate_pin disconnect
   $gate_pin connect [output_net $gate_driver]
 
@@ -193,14 +210,18 @@ for {set t 0} {$t < 8} {incr t} {
 set register_root [new_buffer BUFx16f_ASAP7_75t_R clock_register_root \
   [run_wire clock_register_drop $split_net $split_x $north_y $split_x $south_y] $split_x $south_y]
 set register_leaves {}
+set zones {}
 foreach zone [dict keys $sinks] {
-  lassign [centroid [dict get $sinks $zone]] x y
-  lappend register_leaves [list $x $zone]
+  foreach {part entries} [split_zone $zone [dict get $sinks $zone]] {
+    dict set zones $part $entries
+    lassign [centroid $entries] x y
+    lappend register_leaves [list $x $y $part]
+  }
 }
 set register_leaves [lsort -real -index 0 $register_leaves]
 set register_nets [build_tree clock_register_tree [output_net $register_root] $split_x $south_y $register_leaves]
-dict for {zone reached} $register_nets {
-  set root [zone_root clock_zone_$zone [lindex $reached 0] [dict get $sinks $zone]]
+dict for {zone leaf_net} $register_nets {
+  set root [zone_root clock_zone_$zone $leaf_net [dict get $zones $zone]]
   lappend clk_nets [output_net $root]
 }
 

@@ -112,20 +112,22 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # BALANCE
-# Each branch is then delayed by whole buffers up to the latest one. Each
-# round adds nine tenths of the shortfall, so no branch overshoots.
+# Each branch is then delayed by whole buffers up to the latest one of the
+# first round. The target stays fixed, and a branch takes the count nearest
+# its shortfall, because a target taken afresh each round climbed with every
+# buffer that overshot.
+set target {}
 for {set round 0} {$round < 8} {incr round} {
   set arrivals {}
   foreach branch $branches {
     lassign $branch root iterms offset
     lappend arrivals [expr {[mean_arrival $iterms] + $offset}]
   }
-  set target [tcl::mathfunc::max {*}$arrivals]
+  if {$target eq ""} { set target [tcl::mathfunc::max {*}$arrivals] }
   set added 0
   foreach branch $branches late $arrivals {
     lassign $branch root iterms offset
-    set count [expr {int(floor(0.9 * ($target - $late) / $step))}]
-    if {$round > 0 && $count == 0 && $target - $late > 0.6 * $step} { set count 1 }
+    set count [expr {int(floor(($target - $late) / $step + 0.4))}]
     if {$count > 0} {
       insert_delay $root $count
       incr added $count
