@@ -55,6 +55,8 @@ signoff_steps := \
   "signoff run signoff/dtf_tile.toml -j 8 --out build/signoff/dtf_tile" \
   "$(MAKE) top-final top-handoff" \
   "signoff run signoff/dtf_top.toml -j 8 --out build/signoff/dtf_top" \
+  "$(MAKE) handoff" \
+  "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
   "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
   "$(MAKE) check-floorplan-faults check-floorplan-faults-top" \
   "$(MAKE) netlist-checks" \

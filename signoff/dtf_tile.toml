@@ -71,3 +71,9 @@ output_pct = [0.0, 25.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[power]
+# Peak is the workload's sustained stretch: every term armed, random taps and
+# capture writing every cycle.
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

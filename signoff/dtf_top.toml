@@ -117,6 +117,10 @@ reason = "FIFO words, read only after the write pointer that announced them has 
 # The bump map of flow/dtf_top/bump_map.tsv, which scripts/bump_map.tcl
 # writes: three points on each bump's own M9 strap, within its 16 um pad.
 [power]
+# Peak is the workload's sustained stretch: every term armed, random taps and
+# capture writing every cycle.
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 # Each SRAM counts with the 3 mW of the power budget, added to the clock
 # and leakage power of its typical-only view, so its share is overstated.
 macro_mw.fakeram_256x64 = 3.0
