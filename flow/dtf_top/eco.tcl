@@ -111,6 +111,26 @@ utl::info FLW 960 [format "%s with %d swaps: setup %.1f ps at slow, hold %.1f ps
   $::env(ECO_PHASE) $listed [worst max slow] [worst min fast] [worst min slow]]
 
 switch $::env(ECO_PHASE) {
+  tiles {
+    # The routed tile tree runs late against the register tree at the fast
+    # corner, where wires weigh more, so tap inputs miss hold. Its cells
+    # after the split, the tiles' clock gates and their feeds and drivers,
+    # then take the next faster flavor, once.
+    set taps [get_pins -quiet {u_tile_*/core_tap* u_tile_*/uncore_tap*}]
+    set ends [find_timing_paths -path_delay min -corner fast -to $taps -group_path_count 1]
+    set tap_hold [tcl::mathfunc::min 1e9 {*}[lmap path_end $ends { get_property $path_end slack }]]
+    if {$tap_hold < 0.0} {
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(clock_tile_tree|clock_gate_feed_|clock_tile_driver_)|u_clock_gate\.u_icg$} $name]} continue
+        set next [twin [[$inst getMaster] getName] faster]
+        if {$next eq "NULL"} continue
+        dict set swaps $name [$next getName]
+        dict set ::this_round $name 1
+      }
+    }
+    utl::info FLW 968 [format "Tiles: tap inputs' hold %.1f ps at fast, %d clock cells faster." $tap_hold [dict size $::this_round]]
+  }
   setup {
     # Each driver on a path under the target one step faster
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 2000 -endpoint_path_count 1]

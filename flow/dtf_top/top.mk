@@ -137,7 +137,7 @@ top-route: top-cts
 # Threshold-voltage swaps on the routed database for what the router's
 # wires still miss, in place, as the tile's slew ECO does. Each round is a
 # session of its own on the swaps listed before it.
-TOP_ECO_ROUNDS := setup setup setup hold hold slew slew report
+TOP_ECO_ROUNDS := tiles setup setup hold slew slew report
 top_eco = cd $(ROOT) && rm -f $(TOP_WORK)/eco.spef $(TOP_WORK)/eco_swaps.txt $(TOP_WORK)/eco.log && \
   for phase in $(TOP_ECO_ROUNDS); do \
     ECO_PHASE=$$phase ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
