@@ -51,10 +51,12 @@ proc twin {master direction} {
   [ord::get_db] findMaster $base[lindex $order $index]
 }
 
-# Clock cells and the port buffers keep their flavor, so that clock
-# arrivals and the ports' drive stay as built.
-proc swappable {inst} {
-  if {[regexp {^(clock_|clkbuf_|clkload|input\d|output\d)} [$inst getName]]} { return 0 }
+# Clock cells keep their flavor, so that clock arrivals stay as built, and
+# port buffers keep theirs but on hold, where a slower one costs no drive
+# that the port limits count.
+proc swappable {inst {ports 0}} {
+  if {[regexp {^(clock_|clkbuf_|clkload)} [$inst getName]]} { return 0 }
+  if {!$ports && [regexp {^(input|output)\d} [$inst getName]]} { return 0 }
   if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { return 0 }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 0 }
@@ -63,10 +65,10 @@ proc swappable {inst} {
 }
 
 # Swaps are listed here and made by the next session.
-proc swap {cell direction} {
+proc swap {cell direction {ports 0}} {
   set inst [sta::sta_to_db_inst $cell]
   set name [$inst getName]
-  if {[dict exists $::this_round $name] || ![swappable $inst]} { return 0 }
+  if {[dict exists $::this_round $name] || ![swappable $inst $ports]} { return 0 }
   set next [twin [[$inst getMaster] getName] $direction]
   if {$next eq "NULL"} { return 0 }
   dict set ::swaps $name [$next getName]
@@ -131,6 +133,26 @@ switch $::env(ECO_PHASE) {
     }
     utl::info FLW 968 [format "Tiles: tap inputs' hold %.1f ps at fast, %d clock cells faster." $tap_hold [dict size $::this_round]]
   }
+  clocks {
+    # A leaf buffer whose registers see more clock slew than the target at
+    # the slow corner takes the next faster flavor. The limit holds at the
+    # typical corner, where the leaves' wires keep the slew within 7% of
+    # the slow corner's.
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+      }
+    }
+    foreach inst [dict keys $drivers] {
+      set next [twin [[$inst getMaster] getName] faster]
+      if {$next eq "NULL"} continue
+      dict set swaps [$inst getName] [$next getName]
+      dict set ::this_round [$inst getName] 1
+    }
+    utl::info FLW 969 "Clocks: [dict size $drivers] leaf drivers over $::env(ECO_CLOCK_SLEW_PS) ps, [dict size $::this_round] faster."
+  }
   setup {
     # Each driver on a path under the target one step faster
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 2000 -endpoint_path_count 1]
@@ -157,7 +179,7 @@ switch $::env(ECO_PHASE) {
     foreach cell [dict keys $drivers] {
       set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
       if {$output eq "" || [get_property $output slack_max] < $setup_target + 30.0} continue
-      swap $cell slower
+      swap $cell slower 1
     }
     utl::info FLW 962 "Hold: $count endpoints under $hold_target ps, [dict size $::this_round] cells slower."
   }
