@@ -8,10 +8,13 @@ clock, time and test the block. The ports, registers and behaviour are in the
 Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
-The views come from the routed top of run ``dtf_top_signoff``, which is not
-signed off. Its sign-off run ends in SIGNOFF OPEN, with setup, hold, slew,
-clock and one routing marker open (``signoff/pending``). The tile inside it
-is signed off (run ``dtf_tile_signoff``).
+The top is not signed off. Its latest run, ``dtf_top_trees``, ends in
+SIGNOFF OPEN with setup and hold met at every corner and clock slew on one
+leaf and slew on the scan-out return nets open (``signoff/pending``). The
+clock figures below come from that run. The pin table and the figures marked
+``dtf_top_signoff`` come from the run before it and were not measured again.
+The tap pins are fixed by the floorplan, but the west pins are placed by the
+flow and their order may differ in the current run. The tile inside it is signed off (run ``dtf_tile_signoff``).
 
 Placement and pins
 ------------------
@@ -117,31 +120,31 @@ Clocks
   only by the ring node at the west end.
 - Scan shift runs both clocks at 100 MHz.
 
-The top's clock tree is being rebuilt, so these figures will change. They
-are those of the routed top of run ``dtf_top_signoff``.
-
-.. list-table:: Mean clock arrival at the port registers (run ``dtf_top_signoff``)
+.. list-table:: Mean clock arrival at the port registers (run ``dtf_top_trees``)
    :header-rows: 1
 
    * - Clock
      - SS
      - TT
      - FF
-     - Spread of the port registers (SS, TT, FF)
    * - ``fab_clk``
-     - 0.96 ns
-     - 0.68 ns
-     - 0.51 ns
-     - 49, 63 and 68 ps (limit 59 ps)
+     - 0.94 ns
+     - 0.71 ns
+     - 0.57 ns
    * - ``ring_clk``
      - 0.16 ns
-     - 0.12 ns
+     - 0.11 ns
      - 0.09 ns
-     - 3 ps
 
-Inside the top, each tile's clock pin is fed from its channel. The tile's own
-tree adds 0.25 ns at SS, 0.18 ns at TT and 0.14 ns at FF (run
-``dtf_tile_signoff``), which the top's tree already counts.
+Every port register lies within the 58.8 ps window around the mean at
+every corner in that run.
+
+Inside the top, ``fab_clk`` runs from the west pin on a trunk to channel 3,
+where one balanced tree feeds the eight tiles' clock gates and another the
+top's registers. Each tile's clock pin is fed from its clock gate in the
+channel west of it. The tile's own tree adds 0.25 ns at SS, 0.18 ns at TT
+and 0.14 ns at FF (run ``dtf_tile_signoff``), which the top's tree already
+counts.
 
 Port budgets
 ------------

@@ -241,7 +241,7 @@ The strip is derived from the tile's LEF by ``flow/dtf_top/outline.tcl``:
   pitch on a 0.432 um grid (the common multiple of the site and the M5
   pitch) and the channel at most 10 um.
 - A band of 6.48 um above and below the tile row carries the top's port
-  buffers, repeaters and the clock spine, so the die is the tile height plus
+  buffers, repeaters and the clock trees, so the die is the tile height plus
   13 um.
 - The west region holds the two SRAMs stacked in one column with their pins
   (left edge, M4) facing west, to the ring node, capture, recovery, BIST and
@@ -328,11 +328,16 @@ condition with delay 0 flushes at E7 and a far-end one at E11.
 Clocking
 --------
 
-``fab_clk`` enters at the west end and runs along a buffered spine in a band,
-with one tap at each channel feeding that tile's clock gate
-(``gen_position[t].u_clock_gate``) and the channel's registers. The top's tree
-is balanced against the insertion delay of the tile view, west-end port
-registers included. Port budgets count from the mean clock arrival at the
+``fab_clk`` enters at the west end and runs on a repeated trunk in the north
+band to channel 3, near the middle of the strip. There it splits into two
+balanced binary trees over the eight tile positions: one in the north band to
+the tiles' clock gates (``gen_position[t].u_clock_gate``), one in the south
+band to a root for the registers of each stretch of the strip and of the west
+end. The register tree starts with a common delay, so that the top's registers
+see the clock when the tiles' registers do behind the insertion delay of the
+tile view, west-end port registers included. Paths between the top's
+registers then share the trunk and that delay, and every tile clock pin has
+the same path at every corner (``runs/dtf_top_trees.rst``). Port budgets count from the mean clock arrival at the
 registers, and port registers must lie within 5% of the period (59 ps) of
 that mean, so the insertion delay does not eat the port budgets. The
 routed top's insertion delay is given in the integration notes. ``ring_clk`` is local to the ring node at the west end.

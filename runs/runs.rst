@@ -166,3 +166,21 @@ Top (``dtf_top``)
      - 0 at global route
      - 1 router marker (M4 beside ``u_sram_b``)
      - 959 x 104 um die, 8,347 hold buffers
+   * - ``dtf_top_trees``, first route
+     - 3790c55, flow c62b1f5
+     - routed and extracted, Vt-swap ECO, not signed off
+     - -2.9 before the ECO, +34.4 after
+     - 0 after the ECO
+     - -37.3 at FF before the ECO, -28.3 after
+     - 0 at global route
+     - 0 router violations
+     - 959 x 104 um die, 6,543 hold buffers
+   * - ``dtf_top_trees``
+     - 3790c55, flow e888bc8
+     - routed, Vt-swap ECO, GDS with the tile's, SIGNOFF OPEN
+     - +31.5
+     - 0
+     - +0.3 (tap inputs +12.4)
+     - 0 at global route
+     - 0 router violations, sign-off routing passes
+     - 959 x 104 um die, 4,589 hold buffers

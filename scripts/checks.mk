@@ -64,10 +64,9 @@ tile-ci-views:
 
 # STATIC DROP AT 1.25 TIMES PEAK
 # The tile's and the top's drops on a rail add, so the sum is held to the
-# limit here. The top's last whole run is in dtf_top_open, and make signoff
-# writes build/signoff/dtf_top.
+# limit here.
 IR_TILE_SIGNOFF ?= build/signoff/dtf_tile
-IR_TOP_SIGNOFF ?= build/signoff/dtf_top_open
+IR_TOP_SIGNOFF ?= build/signoff/dtf_top
 IR_FAULT_DIR := build/checks/faults/ir_peak
 
 ir_peak = python3 scripts/ir_peak.py --tile $(IR_TILE_SIGNOFF) --top $(1)
