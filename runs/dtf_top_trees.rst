@@ -255,4 +255,10 @@ What is left
 Both causes have a fix in the flow that this run did not have: a stretch is
 also split when its registers span more than 60 um, and the scan-out gates
 and port buffers are held beside their ports for global placement. They
-take effect from the next placement, and were not run here.
+were run through the tree only (``make top-cts``, not routed). There the
+register tree got 23 leaves, zone 7 became five parts of at most 17
+registers, and 302 cells were held for global placement, 18 more than
+before. The register branches then arrived after the tiles, so the tiles
+were padded one by one: tiles 0 and 1 fell short of half a 25 ps buffer and
+stayed 24 ps ahead of the other six. The balancer needs a finer step than
+one BUFx2 before this goes to routing.

@@ -1,11 +1,14 @@
 # Registers that belong beside one tile position, and the channel they
 # belong in: channel t lies west of tile t, channel 8 east of tile 7. A
-# negative entry -(t+1) is the north band over tile t.
+# negative entry -(t+1) is the north band over tile t, and a port name is
+# the spot beside that port.
 proc anchored_registers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_control_pipe\.isolate_q\[(\d+)\]} $name -> t]} {
+    if {[regexp {^scan_out_(gate|buffer)_(\d+)$} $name -> kind index]} {
+      lappend found [list $inst "scan_out\[$index\]"]
+    } elseif {[regexp {^u_control_pipe\.isolate_q\[(\d+)\]} $name -> t]} {
       lappend found [list $inst [expr {-$t - 1}]]
     } elseif {[regexp {^u_control_pipe\.\w+\[(\d+)\]} $name -> t]} {
       lappend found [list $inst $t]

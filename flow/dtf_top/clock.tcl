@@ -78,14 +78,18 @@ foreach iterm [$fab_net getITerms] {
   }
 }
 
-# A stretch with more registers than one local tree keeps within its skew
-# is halved across its longer side until each part has at most 160.
+# A stretch with more registers than one local tree keeps within its skew,
+# or wider than a leaf can span within the clock slew limit, is halved
+# across its longer side until each part has at most 160 registers within
+# 60 um. A leaf of 100 um (channel 7 to the east end) gave 67 ps at TT.
 proc split_zone {name entries} {
-  if {[llength $entries] <= 160} { return [list $name $entries] }
   set xs [lmap entry $entries { lindex $entry 1 }]
   set ys [lmap entry $entries { lindex $entry 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] < 2 || ([llength $entries] <= 160 && max($width, $height) <= 60.0)} {
+    return [list $name $entries]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
   set half [expr {[llength $sorted] / 2}]
   concat [split_zone ${name}_0 [lrange $sorted 0 [expr {$half - 1}]]] [split_zone ${name}_1 [lrange $sorted $half end]]

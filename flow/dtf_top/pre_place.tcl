@@ -6,7 +6,9 @@
 # at the height that the first placement gave them.
 #
 # An isolation stage drives the clamps on both edges of its tile, so it is
-# held in the north band over the tile's middle, about 55 um from either.
+# held in the north band over the tile's middle, about 55 um from either. A
+# scan output's gate and kept port buffer are held beside their port, since
+# the kept BUFx2 cannot be resized and the placer left it 350 um away.
 source $::env(TOP_FLOW)/anchors.tcl
 set block [ord::get_db_block]
 set centres [channel_centres]
@@ -19,7 +21,10 @@ foreach entry [anchored_registers] {
   lassign $entry inst channel
   lassign [$inst getLocation] x y
   set offset [ord::microns_to_dbu [expr {($count % 3) * 0.7 - 1.0}]]
-  if {$channel < 0} {
+  if {![string is integer $channel]} {
+    set pin [[lindex [[$block findBTerm $channel] getBPins] 0] getBBox]
+    $inst setLocation [expr {[$pin xMax] + [ord::microns_to_dbu 2.0] + $offset}] [$pin yMin]
+  } elseif {$channel < 0} {
     set box [[$block findInst u_tile_[expr {-$channel - 1}]] getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $offset}] $band_y
   } else {
