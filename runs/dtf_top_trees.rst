@@ -260,5 +260,8 @@ register tree got 23 leaves, zone 7 became five parts of at most 17
 registers, and 302 cells were held for global placement, 18 more than
 before. The register branches then arrived after the tiles, so the tiles
 were padded one by one: tiles 0 and 1 fell short of half a 25 ps buffer and
-stayed 24 ps ahead of the other six. The balancer needs a finer step than
-one BUFx2 before this goes to routing.
+stayed 24 ps ahead of the other six. The balancer now gives a rest of more
+than half a step one SLVT BUFx2, which adds a little less than a whole
+step. Through the tree again, the tile pins then lay within 3.8 ps, and the
+branches within 40 ps including local skew (1,063.6 to 1,103.2 ps at SS),
+two small stretches overshooting by about 20 ps. None of this was routed.

@@ -31,9 +31,9 @@ proc mean_arrival {iterms} {
 
 # Puts a delay buffer between the input pin and its net. Its
 # output stays on the same spot, and the legaliser spreads a chain.
-proc insert_delay {iterm count} {
+proc insert_delay {iterm count {cell BUFx2_ASAP7_75t_R}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $cell]
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
@@ -113,9 +113,10 @@ for {set round 0} {$round < 4} {incr round} {
 
 # BALANCE
 # Each branch is then delayed by whole buffers up to the latest one of the
-# first round. The target stays fixed, and a branch takes the count nearest
-# its shortfall, because a target taken afresh each round climbed with every
-# buffer that overshot.
+# first round, and a rest of more than half a step takes one SLVT BUFx2,
+# which adds a little less than a whole step. The target stays fixed,
+# because a target taken afresh each round climbed with every buffer that
+# overshot.
 set target {}
 for {set round 0} {$round < 8} {incr round} {
   set arrivals {}
@@ -127,10 +128,15 @@ for {set round 0} {$round < 8} {incr round} {
   set added 0
   foreach branch $branches late $arrivals {
     lassign $branch root iterms offset
-    set count [expr {int(floor(($target - $late) / $step + 0.4))}]
+    set count [expr {int(floor(($target - $late) / $step))}]
+    set rest [expr {$target - $late - $count * $step}]
     if {$count > 0} {
       insert_delay $root $count
       incr added $count
+    }
+    if {$rest > 0.5 * $step} {
+      insert_delay $root 1 BUFx2_ASAP7_75t_SL
+      incr added
     }
   }
   detailed_placement
