@@ -237,9 +237,14 @@ The project's own checks on this run's netlists: ``make scan-shift``,
 ``xprop``, ``bist-netlist`` and ``power-down`` pass. ``make flat-timing``
 with all eight tile netlists and their SPEF fails: setup -7.3 ps at SS
 (``u_control_pipe.isolate_q[4]`` into ``u_tile_3`` ``hub_in[4]``) and hold
--8.4 ps at SS and -19.8 ps at FF on five scan-in pins of the west end, which
-the top's own timing reads as met. The cause of the hold difference was not
-found in this pass.
+-8.4 ps at SS and -19.8 ps at FF from five ``scan_in`` ports into their
+chains' first flops, which the top's own timing reads as met. The flat
+session takes the port budgets' reference over all registers, the tiles'
+37,000 among them: its reference for ``scan_in[5]`` arrives at 511.2 ps at
+FF, where the top's own registers gave 532.8 ps in the first sign-off run
+of this database, and the 20 ps is the miss.
+The setup difference (the tile's view reads the path at +31.5 ps or more)
+was not explained in this pass.
 
 What is left
 ------------

@@ -113,9 +113,12 @@ SRAMs now keep 2.16 um between them). What stays open, in `signoff/pending`:
   buffer 350 um from its port.
 - Flat timing with all eight tile netlists and their SPEF misses setup by
   7.3 ps at SS (`u_control_pipe.isolate_q[4]` into `u_tile_3`'s hub input,
-  which the top's timing with the tile's view reads at +31.5 ps or more), and hold by 8.4 ps at SS and
-  19.8 ps at FF on five scan-in pins of the west end, which sign-off at the
-  top reads as met. The cause of that difference was not found in this pass.
+  which the top's timing with the tile's view reads at +31.5 ps or more, a
+  difference not yet explained), and hold by 8.4 ps at SS and 19.8 ps at FF
+  from five `scan_in` ports into their chains' first flops. The flat session
+  takes the port budgets' mean arrival over all registers, the tiles' 37,000
+  among them, which lies 20 ps earlier at FF than the mean over the top's
+  own registers that sign-off uses.
 - The tile clock pins lie within 5.7 ps of each other at the tree, but
   34 ps at SS and 27 ps at FF after routing (tiles 6 and 7 early), against
   the 15 ps aimed at. It costs no slack at the top, and is not a limit.
