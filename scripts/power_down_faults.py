@@ -39,9 +39,17 @@ top = open(top_netlist).read()
 # high, so the tile's unknown output passes while VDD_TRIG is off.
 module = read_modules(top_netlist)["dtf_top"]
 tile_3 = next(pins for cell, name, pins in module["instances"] if name == "u_tile_3")
+# Hold buffers may stand between the tile's pin and its clamp.
 cond_0 = tile_3["cond"][-1]
-clamp = next(((name, pins) for cell, name, pins in module["instances"]
-              if cell.startswith("AND") and [cond_0] in pins.values()), None)
+clamp = None
+for step in range(16):
+    readers = [(cell, name, pins) for cell, name, pins in module["instances"]
+               if any(nets == [cond_0] for pin, nets in pins.items() if pin != "Y")]
+    clamp = next(((name, pins) for cell, name, pins in readers if cell.startswith("AND")), None)
+    buffers = [pins for cell, name, pins in readers if cell.startswith("BUF")]
+    if clamp or len(buffers) != 1:
+        break
+    cond_0 = buffers[0]["Y"][0]
 if not clamp:
     sys.exit("FAIL faults: no AND gate on u_tile_3 cond[0] in the top netlist")
 opened = top
