@@ -146,6 +146,8 @@ which the top ignores between frames.
 The project's own checks ran on the final netlists of this run: the scan
 shift of every chain at both levels, the four-state simulation of the top,
 the power-down simulation (tiles 0 and 7 loaded in full, the rest one
-register each), March C- on both SRAMs and flat timing at SS and FF. The
-floorplan checks ran on the placed databases. Each check was seen to fail on
-a planted fault (`make netlist-faults`, `make check-floorplan-faults`).
+register each), March C- on both SRAMs and flat timing at SS and FF. Each
+netlist check was seen to fail on its planted faults on these netlists
+(`make netlist-faults`). The floorplan checks ran on the top's final
+database of this run and on the tile's of its signed-off run, and their
+fault cases (`make check-floorplan-faults`) were last run in an earlier pass.
