@@ -31,14 +31,14 @@ come from the flow at commit e888bc8 (run `dtf_top_trees`).
 | Tile hold at FF, routed | met, 8 ps uncertainty | +4.6 ps | `runs/dtf_tile_signoff.rst` |
 | Tile slew | 320 ps | 319.7 ps at FF, after a Vt-swap ECO | `runs/dtf_tile_signoff.rst` |
 | Top setup at SS, routed | met | +31.5 ps (+56.5 ps between the top's own registers) | `runs/dtf_top_trees.rst` |
-| Top hold at FF, routed | met | +0.3 ps; tap inputs +12.4 ps with 4,589 hold buffers (8,347 on the spine) | `runs/dtf_top_trees.rst` |
+| Top hold at FF, routed | met | +0.3 ps; tap inputs +12.4 ps; 4,589 hold buffers in all (8,347 on the spine) | `runs/dtf_top_trees.rst` |
 | Top slew | 320 ps | 8 pins at SS up to 479 ps, all on the scan-out return (open) | `runs/dtf_top_trees.rst` |
 | Top clock slew at TT | 60 ps | 67.1 ps on 2 pins of one leaf (open) | `runs/dtf_top_trees.rst` |
 | Port registers against the mean arrival | within 58.8 ps | 23.6 ps at worst | top sign-off `clocks` |
 | Flat timing, top with eight tile netlists and SPEF | met | setup -7.3 ps at SS, hold -8.4 ps at SS and -19.8 ps at FF (open) | `make flat-timing` |
 | Top placed setup at SS | within 59 ps | +94.7 ps (-1,235.7 ps before the control pipeline) | `runs/dtf_top_pipe.rst`, `runs/dtf_top_place.rst` |
 | Product terms | 12 to 24, nearest 26,000 cells | 12 (27,630 cells less buffers) | `doc/plan.rst` |
-| Tile utilization | 54% | 54.0% placed, 56.2% routed | `runs/dtf_tile_signoff.rst` |
+| Tile utilization | 54% | 54.0% placed, 56.6% final | `runs/dtf_tile_signoff.rst` |
 | Die area | tile at most 8,330 um2, top at most 100,000 um2 | 8,328 um2 (91.26 um square), 99,952 um2 (959.04 x 104.22 um) | sign-off `goals` |
 | Channels | at most 10 um | 9.83 um | `make check-floorplan` |
 | Aspect ratio | about 10:1 | 9.2:1 | `make check-floorplan` |
