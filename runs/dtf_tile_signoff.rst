@@ -157,3 +157,19 @@ same, so the top's run stands, and only the tile's GDS in it was replaced
 ahead of the top's final stage. The tile's LEF is also the same as the one
 written from its clock tree stage, which was compared because a top
 rehearsal ran on those early views.
+
+Run again on the new bench
+--------------------------
+
+The same database was run through ``signoff run signoff/dtf_tile.toml -j
+6 --record`` after the bench took the register map's signature-load order
+and printed the bounds of its sustained stretch, which the configuration
+now takes as the power window. The first of two runs failed only
+``record``, on the new power figure, and the second recorded it::
+
+    note: activity is counted from 42457.9 to 45280.1 ns of the run's 46502.9
+    SIGNOFF PASS dtf_tile: 27 passed
+
+Power on the sustained stretch is 9.40 mW, against 3.99 mW averaged over
+the whole run, and the static drop 0.30% (2.1 mV), within the tile's 0.4%.
+Timing, layout and mutant figures are those above.
