@@ -49,12 +49,15 @@ handoff:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Every step runs, and the target fails at the end
-# if any step failed, so that one run lists all the open work.
-signoff_steps := \
-  "$(MAKE) tile-final tile-handoff" \
-  "signoff run signoff/dtf_tile.toml -j 8 --out build/signoff/dtf_tile" \
+# if any step failed, so that one run lists all the open work. The tile's
+# sign-off run needs only the tile and runs beside the top's flow, at 4 jobs
+# against the top's 8 threads (output in build/signoff/dtf_tile.log); the
+# checks after the top's sign-off read both runs and start once both ended.
+SIGNOFF_TILE_JOBS ?= 4
+signoff_top_steps := \
   "$(MAKE) top-final top-handoff" \
-  "signoff run signoff/dtf_top.toml -j 8 --out build/signoff/dtf_top" \
+  "signoff run signoff/dtf_top.toml -j 8 --out build/signoff/dtf_top"
+signoff_steps := \
   "$(MAKE) handoff" \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
   "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
@@ -64,6 +67,18 @@ signoff_steps := \
 
 signoff:
 	@failed=0; \
+	echo "=== $(MAKE) tile-final tile-handoff"; \
+	$(MAKE) tile-final tile-handoff || { echo "FAILED: tile-final tile-handoff"; failed=$$((failed + 1)); }; \
+	echo "=== signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) (beside the top)"; \
+	mkdir -p build/signoff; \
+	signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dtf_tile > build/signoff/dtf_tile.log 2>&1 & \
+	tile_signoff=$$!; \
+	for step in $(signoff_top_steps); do \
+	  echo "=== $$step"; \
+	  eval "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	wait $$tile_signoff || { echo "FAILED: signoff run signoff/dtf_tile.toml"; failed=$$((failed + 1)); }; \
+	tail -n 40 build/signoff/dtf_tile.log; \
 	for step in $(signoff_steps); do \
 	  echo "=== $$step"; \
 	  eval "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
