@@ -59,14 +59,22 @@ bist-netlist: $(call netlist_input,$(TOP_NETLIST))
 	python3 scripts/bist.py --timeout $(NETLIST_TIMEOUT) --netlist $(TOP_NETLIST) --work $(NETLIST_WORK)/bist
 
 # FLAT TIMING
-# One corner a session. The tile's SPEF is read once for each copy.
+# One corner a session. The tile's SPEF is read once for each copy. The
+# constraints are the top's, written first at the same corner from the top
+# with the tile's view (flat_sdc.tcl), so that port budgets keep the reference
+# register that sign-off takes over the top's own registers.
 FLAT_SDC ?= sdc/dtf_top/func.sdc
 flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
 # Sign-off names its parasitics by its own corners.
 flat_rc_slow := SS
 flat_rc_fast := FF
-flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call tile_libs,$(2)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib" \
-	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(5) \
+flat_libs = $(call tile_libs,$(1)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+flat_sdc = FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TILE_VIEW=$(TILE_VIEWS)/dtf_tile_$(1).lib \
+	FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(flat_rc_$(1)))" FLAT_SDC=$(4) \
+	FLAT_SDC_OUT=$(or $(5),$(NETLIST_WORK)/flat_$(1).sdc) \
+	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_sdc.tcl
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(or $(5),$(NETLIST_WORK)/flat_$(1).sdc) \
 	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(flat_rc_$(1)))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(flat_rc_$(1)))" \
 	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
@@ -74,12 +82,16 @@ flat-timing: flat-timing-slow flat-timing-fast
 
 flat-timing-slow: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(NETLIST_WORK)
-	set -o pipefail; $(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)) \
+	set -o pipefail; $(call flat_sdc,slow,WC,$(TOP_NETLIST),$(FLAT_SDC)) \
+	  | tee $(NETLIST_WORK)/flat_sdc_slow.log | grep -E "^(FAIL|reference|mean)"
+	set -o pipefail; $(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST)) \
 	  | tee $(NETLIST_WORK)/flat_timing_slow.log | grep -E "^(PASS|FAIL|corner|no SPEF|setup_|hold_|flat_timing)"
 
 flat-timing-fast: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(NETLIST_WORK)
-	set -o pipefail; $(call flat_timing,fast,BC,$(TOP_NETLIST),$(TILE_NETLIST),$(FLAT_SDC)) \
+	set -o pipefail; $(call flat_sdc,fast,BC,$(TOP_NETLIST),$(FLAT_SDC)) \
+	  | tee $(NETLIST_WORK)/flat_sdc_fast.log | grep -E "^(FAIL|reference|mean)"
+	set -o pipefail; $(call flat_timing,fast,BC,$(TOP_NETLIST),$(TILE_NETLIST)) \
 	  | tee $(NETLIST_WORK)/flat_timing_fast.log | grep -E "^(PASS|FAIL|corner|no SPEF|setup_|hold_|flat_timing)"
 
 # FAULTS
@@ -151,9 +163,14 @@ bist-netlist-faults: $(call netlist_input,$(TOP_NETLIST))
 	@$(call expect_fail,python3 scripts/bist.py --netlist $(FAULT_WORK)/top_bist_address.v \
 	  --work $(FAULT_WORK)/bist_address_stuck,$(FAULT_WORK)/bist_address_stuck,march)
 
-# A 300 ps fab_clk cannot be met, and a missing tile netlist stops the run.
+# A 300 ps fab_clk cannot be met, a missing tile netlist stops the run, and
+# the constraints step stops without the tile's view.
 flat-timing-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(TILE_NETLIST))
 	mkdir -p $(FAULT_WORK)
-	sed 's/^set fab_period .*/set fab_period 300/' $(FLAT_SDC) > $(FAULT_WORK)/func_300ps.sdc
-	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FAULT_WORK)/func_300ps.sdc),$(FAULT_WORK)/flat_timing_300ps,setup_slow)
-	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(FAULT_WORK)/tile_missing.v,$(FLAT_SDC)),$(FAULT_WORK)/flat_timing_tile_missing,inputs)
+	set -o pipefail; $(call flat_sdc,slow,WC,$(TOP_NETLIST),$(FLAT_SDC),$(FAULT_WORK)/flat_slow.sdc) > $(FAULT_WORK)/flat_sdc_slow.log 2>&1 \
+	  || { cat $(FAULT_WORK)/flat_sdc_slow.log; exit 1; }
+	sed 's/-name fab_clk -period [0-9.]*/-name fab_clk -period 300/' $(FAULT_WORK)/flat_slow.sdc > $(FAULT_WORK)/flat_300ps.sdc
+	grep -q -- "-name fab_clk -period 300 " $(FAULT_WORK)/flat_300ps.sdc || { echo "FAIL flat_300ps.sdc: fab_clk's period not replaced"; exit 1; }
+	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FAULT_WORK)/flat_300ps.sdc),$(FAULT_WORK)/flat_timing_300ps,setup_slow)
+	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(FAULT_WORK)/tile_missing.v,$(FAULT_WORK)/flat_slow.sdc),$(FAULT_WORK)/flat_timing_tile_missing,inputs)
+	@$(call expect_fail,$(subst $(TILE_VIEWS)/dtf_tile_slow.lib,$(FAULT_WORK)/dtf_tile_slow_missing.lib,$(call flat_sdc,slow,WC,$(TOP_NETLIST),$(FLAT_SDC),$(FAULT_WORK)/flat_nothing.sdc)),$(FAULT_WORK)/flat_sdc_view_missing,flat_sdc)
