@@ -18,7 +18,23 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 # The top adds its own source latency, so none is counted into the arcs here.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $env(VIEW_OUT)/${design}_$corner.lib
+set view $env(VIEW_OUT)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# INPUT LIMIT
+# Where the SDC sets view_input_slew, the view's setup values hold only up to
+# that transition: write it as each data input's max_transition.
+if {[info exists ::view_input_slew]} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set count [regsub -all {(pin\("(?!fab_clk")[^"]+"\) \{\n(\s*)direction : input;\n)} $text "\\1\\2max_transition : $::view_input_slew;\n" text]
+  if {$count == 0} { error "no data input found in $view for max_transition" }
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+  puts "max_transition $::view_input_slew ps on $count inputs of $view"
+}
 
 # ABSTRACT
 if {$corner eq "slow"} {
