@@ -79,8 +79,9 @@ tile_eco = cd $(ROOT) && ECO_SLOW_LIBS="$(call tile_libs,WC)" ECO_FAST_LIBS="$(c
   sh -c 'openroad -no_init -exit flow/common/eco_slew.tcl && openroad -no_init -exit flow/common/eco_apply.tcl' \
   > $(TILE_WORK)/eco.log 2>&1
 
+# The views' own constraints (views.sdc) are read by the views stage only.
 tile-eco: tile-route
-	$(call tile_stage,eco,route,$(ROOT)/flow/common/eco_slew.tcl $(ROOT)/flow/common/eco_apply.tcl $(wildcard $(ROOT)/sdc/dtf_tile/*.sdc), \
+	$(call tile_stage,eco,route,$(ROOT)/flow/common/eco_slew.tcl $(ROOT)/flow/common/eco_apply.tcl $(filter-out %/views.sdc,$(wildcard $(ROOT)/sdc/dtf_tile/*.sdc)), \
 	  $(tile_eco) && grep FLW-095 $(TILE_WORK)/eco.log)
 
 # Final database, netlist, SPEF and GDS
