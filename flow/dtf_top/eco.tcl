@@ -95,11 +95,30 @@ proc worst {side corner} {
   tcl::mathfunc::min 1e9 {*}$slacks
 }
 
-proc pins_over {target} {
+# The tile's view gives its data inputs a max_transition (sdc/dtf_tile/views.sdc),
+# up to which its setup values hold; those pins take that limit, less
+# ECO_TILE_SLEW_MARGIN_PS for the rounds, in place of the design's.
+set ::tile_slew_limit ""
+foreach lib $::env(ECO_SLOW_LIBS) {
+  if {![string match *dtf_tile_slow.lib $lib]} continue
+  set file [open $lib]
+  if {[regexp {max_transition : ([0-9.]+);} [read $file] -> limit]} { set ::tile_slew_limit $limit }
+  close $file
+}
+set ::tile_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dtf_tile" *] -filter "direction == input"] {
+  dict set ::tile_pins [get_full_name $pin] 1
+}
+
+proc pins_over {target {tile_margin 0}} {
   set over {}
   foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew > $target} { lappend over [list $pin $slew] }
+    set limit $target
+    if {$::tile_slew_limit ne "" && [dict exists $::tile_pins [get_full_name $pin]]} {
+      set limit [expr {min($target, $::tile_slew_limit - $tile_margin)}]
+    }
+    if {$slew > $limit} { lappend over [list $pin $slew] }
   }
   return $over
 }
@@ -185,7 +204,7 @@ switch $::env(ECO_PHASE) {
   }
   slew {
     # Drivers of pins over the target one step faster
-    set over [pins_over $slew_target]
+    set over [pins_over $slew_target $::env(ECO_TILE_SLEW_MARGIN_PS)]
     set drivers {}
     foreach entry $over {
       set net [get_nets -of_objects [lindex $entry 0]]
@@ -201,7 +220,7 @@ switch $::env(ECO_PHASE) {
     foreach entry [lrange [lsort -real -decreasing -index 1 $left] 0 9] {
       utl::warn FLW 964 "Still over the slew limit: [get_full_name [lindex $entry 0]] [format %.1f [lindex $entry 1]] ps."
     }
-    utl::info FLW 965 "$listed cells swapped, [llength $left] pins over $::env(ECO_SLEW_LIMIT_PS) ps."
+    utl::info FLW 965 "$listed cells swapped, [llength $left] pins over $::env(ECO_SLEW_LIMIT_PS) ps or their tile limit of $::tile_slew_limit ps."
   }
   default { utl::error FLW 967 "Unknown ECO phase $::env(ECO_PHASE)." }
 }

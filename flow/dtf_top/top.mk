@@ -142,7 +142,7 @@ top_eco = cd $(ROOT) && rm -f $(TOP_WORK)/eco.spef $(TOP_WORK)/eco_swaps.txt $(T
   for phase in $(TOP_ECO_ROUNDS); do \
     ECO_PHASE=$$phase ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
     ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
-    ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt ECO_SETUP_PS=5 ECO_HOLD_PS=3 ECO_CLOCK_SLEW_PS=55 ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 \
+    ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt ECO_SETUP_PS=5 ECO_HOLD_PS=3 ECO_CLOCK_SLEW_PS=55 ECO_SLEW_PS=300 ECO_SLEW_LIMIT_PS=320 ECO_TILE_SLEW_MARGIN_PS=5 \
     PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
     openroad -no_init -exit flow/dtf_top/eco.tcl >> $(TOP_WORK)/eco.log 2>&1 || exit 1; \
   done && \
