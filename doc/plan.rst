@@ -200,8 +200,8 @@ them, on the synthesized netlists that the sign-off runs judged.
 
 The tile lies 6% above its estimate at the smallest accepted term count, and
 the top's own logic 41% below. The RTL holds every unit of both levels, so
-we correct the planned sizes to the measured ones rather than change the
-logic: 27,600 cells a tile and 9,000 of the top's own. The top's placed
+the planned sizes are corrected to the measured ones rather than the logic
+changed: 27,600 cells a tile and 9,000 of the top's own. The top's placed
 database holds 22,035 cells, because hold repair on the tap inputs added
 8,347 buffers after the tree.
 
@@ -468,7 +468,7 @@ Static drop
 ~~~~~~~~~~~
 
 The static drop limit is 3% at 1.25 times peak power, which is 2.4% at the
-workload's power. We give 0.4% to the tile (its pins to its cells) and 2.0%
+workload's power. Of it, 0.4% goes to the tile (its pins to its cells) and 2.0%
 to the top (bumps to the tile pins for VDD_TRIG, bumps to the cells for VDD).
 A tile's drop and the top's drop to that tile's pins add on VDD_TRIG and on
 VSS. VDD feeds the top's own cells and the SRAMs only.

@@ -212,8 +212,8 @@ Loading a signature
 -------------------
 
 A tile register takes a written value from the cycle after the write, so a
-condition can match on a half-loaded signature. We therefore keep the
-recovery bits disabled while a signature loads:
+condition can match on a half-loaded signature. The recovery bits
+therefore stay disabled while a signature loads:
 
 #. Write 0x00 to every ``REC_ENABLE[t]`` (0x020 to 0x027).
 #. Write 0x01 to ``PWR_CTRL`` (0x010) and read ``PWR_STATUS`` (0x011) until

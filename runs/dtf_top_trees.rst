@@ -1,7 +1,7 @@
 Top clock on a trunk and two balanced trees
 ===========================================
 
-We rebuilt the top's fab_clk tree after the first whole sign-off run
+The top's fab_clk tree was rebuilt after the first whole sign-off run
 (``dtf_top_signoff``) missed setup by 69.5 ps at SS and hold by 16.2 ps at
 FF with 8,347 hold buffers. Both misses came from the spine.
 
