@@ -163,14 +163,14 @@ top-final: top-eco
 # as the routed top reads them. The Liberty is written one corner a session.
 TOP_HANDOFF := $(TOP_WORK)/handoff
 top_view = cd $(ROOT) && VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-  VIEW_SDC=sdc/dtf_top/func.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(call top_libs,$(2),$(1))" VIEW_OUT=$(TOP_HANDOFF) \
+  VIEW_SDC=sdc/dtf_top/views.sdc VIEW_CORNER=$(1) VIEW_LIBS="$(call top_libs,$(2),$(1))" VIEW_OUT=$(TOP_HANDOFF) \
   openroad -no_init -exit flow/common/write_views.tcl > $(TOP_HANDOFF)/view_$(1).log 2>&1
 top_handoff_sdc = cd $(ROOT) && HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
   HANDOFF_SDC=sdc/dtf_top/$(1).sdc HANDOFF_LIBS="$(call top_libs,WC,slow)" HANDOFF_OUT=$(TOP_HANDOFF)/dtf_top_$(1).sdc \
   openroad -no_init -exit flow/common/write_sdc.tcl > $(TOP_HANDOFF)/sdc_$(1).log 2>&1
 
 top-handoff: top-final
-	$(call top_stage,handoff,final,$(TOP_SDCS) $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/write_sdc.tcl, \
+	$(call top_stage,handoff,final,$(TOP_SDCS) $(ROOT)/sdc/dtf_top/views.sdc $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/write_sdc.tcl, \
 	  mkdir -p $(TOP_HANDOFF) && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/dtf_top.gds && \
 	  cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/dtf_top.v && cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dtf_top.spef && \
 	  $(call top_view,slow,WC) && $(call top_view,typical,TC) && $(call top_view,fast,BC) && \

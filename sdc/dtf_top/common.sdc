@@ -17,7 +17,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views (views.sdc) leave the clock ports undriven: write_timing_model
+# counts a clock port's driving cell into every arc, which made the views'
+# setup values 9.7 ps (fab_clk) and 28.5 ps (ring_clk) smaller at SS.
+set ideal_clock_ports [expr {[info exists ::views_ideal_clock_ports] && $::views_ideal_clock_ports}]
+set driven_inputs {}
+foreach port [all_inputs] {
+  if {$ideal_clock_ports && [get_full_name $port] in {fab_clk ring_clk}} continue
+  lappend driven_inputs $port
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # CORE TAPS AND UNCORE TAPS
