@@ -8,11 +8,13 @@ clock, time and test the block. The ports, registers and behaviour are in the
 Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
-The top is not signed off. Its latest run, ``dtf_top_trees``, ends in
-SIGNOFF OPEN with setup and hold met at every corner and clock slew on one
-leaf and slew on the scan-out return nets open (``signoff/pending``). The
-clock figures below come from that run. The pin table and the figures marked
-``dtf_top_signoff`` come from the run before it and were not measured again.
+The top is not signed off. Its latest run, ``make signoff`` from an empty
+build at commit fc2a1ec (record ``dtf_top_views``), ends in SIGNOFF FAIL:
+setup is met at every corner, hold misses by 4.3 ps at FF on 15 paths from
+tile outputs, and clock slew on one register and slew on one repeater stay
+open (``signoff/pending``). The clock figures below come from that run. The
+pin table and the figures marked ``dtf_top_signoff`` come from an earlier
+run and were not measured again.
 The tap pins are fixed by the floorplan, but the west pins are placed by the
 flow and their order may differ in the current run. The tile inside it is signed off (run ``dtf_tile_signoff``).
 
@@ -120,7 +122,7 @@ Clocks
   only by the ring node at the west end.
 - Scan shift runs both clocks at 100 MHz.
 
-.. list-table:: Mean clock arrival at the port registers (run ``dtf_top_trees``)
+.. list-table:: Mean clock arrival at the port registers (``make signoff`` at fc2a1ec)
    :header-rows: 1
 
    * - Clock
@@ -128,16 +130,17 @@ Clocks
      - TT
      - FF
    * - ``fab_clk``
-     - 0.94 ns
+     - 0.93 ns
      - 0.71 ns
-     - 0.57 ns
+     - 0.58 ns
    * - ``ring_clk``
      - 0.16 ns
-     - 0.11 ns
+     - 0.12 ns
      - 0.09 ns
 
 Every port register lies within the 58.8 ps window around the mean at
-every corner in that run.
+every corner in that run, the farthest 54.1 ps at SS
+(``u_control_pipe.position_rst_n[4]``).
 
 Inside the top, ``fab_clk`` runs from the west pin on a trunk to channel 3,
 where one balanced tree feeds the eight tiles' clock gates and another the
@@ -378,3 +381,18 @@ The collection was run alone on the existing views of runs
 which skips both levels' builds), and failed as it should with one view
 removed and one emptied. The SRAM timing rests on the kit's typical-only
 view, so figures on SRAM paths are estimates.
+
+The Liberty views are OpenSTA timing models (``write_timing_model``), one
+corner a session, from the routed database and its extracted wires. Each
+input's setup and hold is one scalar, not a table over the input
+transition:
+
+- The top's views are written from ``sdc/dtf_top/views.sdc``: the functional
+  mode with a ``BUFx4`` driving every data input, as the port budgets assume,
+  and ``fab_clk`` and ``ring_clk`` undriven, so that the chip's own clock
+  drive is not counted into every arc. A data input driven much slower than
+  a ``BUFx4`` into the pin's capacitance needs its own margin.
+- The tile's views, which the top reads, take setup at an 80 ps input
+  transition and hold at an ideal edge, and give each data input a
+  ``max_transition`` of 80 ps, which the top's repair and timing keep (run
+  record ``dtf_top_views``).

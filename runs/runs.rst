@@ -96,6 +96,15 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - 4,462 um2, 56.2%
+   * - ``make signoff`` at fc2a1ec
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - the same database as ``dtf_tile_signoff``, 9.40 mW, 0.30% drop
 
 Top (``dtf_top``)
 -----------------
@@ -184,3 +193,13 @@ Top (``dtf_top``)
      - 0 at global route
      - 0 router violations, sign-off routing passes
      - 959 x 104 um die, 4,589 hold buffers
+   * - ``dtf_top_views``
+     - 3790c55, flow fc2a1ec, tile views of 00c847a
+     - routed, Vt-swap ECO, GDS with the tile's, SIGNOFF FAIL (hold); the
+       same figures in the clean ``make signoff`` at fc2a1ec
+     - +8.8
+     - 0
+     - -4.3 at FF on 15 tile-output paths; +3.0 with ``eco_hold.tcl`` on a copy
+     - 0 at global route
+     - 0 router violations, sign-off routing and DRC pass
+     - 959 x 104 um die
