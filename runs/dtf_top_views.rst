@@ -137,7 +137,7 @@ of that second kind.
 Hold buffers on the routed database
 -----------------------------------
 
-``eco_hold.tcl`` is a routed stage after the Vt swaps: delay buffers in
+``eco_hold.tcl`` is a routed ECO after the Vt swaps: delay buffers in
 front of each endpoint still under its hold target where setup keeps room,
 with every other cell locked through legalisation, the wires of the nets
 whose pins changed destroyed, global routing incremental, then detailed
@@ -154,9 +154,15 @@ with the kit's rules) and timed with the tile's views, the copy read::
     flat hold at FF    -12.9 ps  -5.8 ps (u_tile_2 tap[99], hub link)
 
 Flat timing stays 6 to 9 ps below the view-based figure on paths into and
-out of the tiles, so the stage as landed (commit after this record) aims at
-12 ps and puts a chain of buffers, one for each 7 ps lacking, where setup
-keeps 30 ps a buffer: 130 endpoints and 199 buffers on the same copy.
+out of the tiles, so a second try aimed at 12 ps, with a chain of buffers
+on each endpoint, one for each 7 ps lacking, where setup keeps 30 ps a
+buffer: 130 endpoints and 199 buffers on the same copy. The router stopped
+after its second pass (292 violations left) on a pin without access point,
+``u_capture.sram_wdata_a[52]`` SI, on a net that the ECO had not touched
+(DRT-1231). The script is landed as ``make top-eco-hold`` with the settings
+of the first try, outside ``top-final``; the next step is to route again
+the nets of the cells beside each new buffer, so that the router finds
+access, and then to make it a stage.
 
 Tried and not taken
 -------------------

@@ -107,7 +107,7 @@ endef
 
 TOP_RTL := $(addprefix $(TOP_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_RTL_ROOT)/design.json"))["files"]))'))
 
-.PHONY: top-cts top-route top-eco top-final top-handoff top-signoff
+.PHONY: top-cts top-route top-eco top-eco-hold top-final top-handoff top-signoff
 
 # Synthesis and placement, which ends with a round of timing repair on the
 # placed cells. The flow's hooks are not among its own date checks, so a
@@ -152,6 +152,25 @@ top_eco = cd $(ROOT) && rm -f $(TOP_WORK)/eco.spef $(TOP_WORK)/eco_swaps.txt $(T
 top-eco: top-route
 	$(call top_stage,eco,route,$(TOP_FLOW_DIR)/eco.tcl $(ROOT)/flow/common/eco_apply.tcl $(TOP_SDCS), \
 	  $(top_eco) && grep FLW-096 $(TOP_WORK)/eco.log)
+
+# HOLD BUFFERS ON THE ROUTED DATABASE (not yet a stage of top-final)
+# Delay buffers in front of the hold misses that the Vt swaps leave, with
+# only their nets routed again (eco_hold.tcl), from 5_route.odb into
+# 5_route_hold.odb. These settings put one BUFx2 on each endpoint under
+# 3 ps (36 on the run at fc2a1ec: hold +3.0 ps at FF, 0 router violations).
+# Aiming at 12 ps, 199 buffers stopped the router on a pin without access
+# (DRT-1231), so the stage is not yet in the flow.
+TOP_HOLD_BUFFER_PS ?= 3
+top-eco-hold:
+	cd $(ROOT) && ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
+	  ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(TOP_RESULTS)/5_route_hold.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
+	  ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SETUP_PS=5 ECO_HOLD_BUFFER_PS=$(TOP_HOLD_BUFFER_PS) \
+	  ECO_HOLD_STEP_FAST_PS=10 ECO_HOLD_STEP_SLOW_PS=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  ECO_DRC=$(TOP_WORK)/eco_hold_drc.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  openroad -threads $(TOP_CORES) -no_init -exit flow/dtf_top/eco_hold.tcl > $(TOP_WORK)/eco_hold.log 2>&1 \
+	  && grep -E "FLW-097[0-4]" $(TOP_WORK)/eco_hold.log
 
 # Final database, netlist, SPEF and the GDS with the tile's merged in
 top-final: top-eco
