@@ -62,8 +62,8 @@ signoff_steps := \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
   "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
   "$(MAKE) check-floorplan-faults check-floorplan-faults-top" \
-  "$(MAKE) netlist-checks" \
-  "$(MAKE) netlist-faults"
+  "$(MAKE) -k netlist-checks" \
+  "$(MAKE) -k netlist-faults"
 
 signoff:
 	@failed=0; \

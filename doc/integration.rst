@@ -102,13 +102,13 @@ x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
      - three over the west region and the rest of the tile row
 
 The block's static drop was solved from these sites at the workload's power.
-At 1.25 times that power, the tile's and the top's drops together read 0.63%
-on VDD_TRIG, 1.81% on VDD and 1.41% on VSS, against 3% (runs
-``dtf_tile_signoff`` and ``dtf_top_signoff``, derived in the implementation
-plan under Static drop). The VDD and VSS figures
-are estimates, because the SRAM power rests on its typical-only view and the
-3 mW budget. The whole block drew 47.2 mW in that run at the typical corner,
-32.0 mW of it on VDD_TRIG.
+At 1.25 times that power, the tile's and the top's drops together read 1.30%
+on VDD_TRIG, 2.49% on VDD and 1.72% on VSS, against 3% (``make ir-peak`` in
+``make signoff`` at fc2a1ec, derived in the implementation plan under Static
+drop). The VDD and VSS figures are estimates, because the SRAM power rests
+on its typical-only view and the 3 mW budget. The whole block drew 93.8 mW
+in that run at the typical corner, 75.2 mW of it on VDD_TRIG (eight tiles at
+9.40 mW).
 
 Clocks
 ------

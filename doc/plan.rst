@@ -394,38 +394,30 @@ plane, drives random taps, and arms capture for 2,400 cycles, so one entry is
 written every cycle. Sign-off's power check simulates this run on the final
 netlist with extracted wires at the typical corner (0.70 V) in ``func``.
 
-.. list-table:: Power of the workload run
+.. list-table:: Power of the workload run's sustained window (``make signoff`` at fc2a1ec)
    :header-rows: 1
 
    * - Level and rail
      - Power (mW)
-     - Run
    * - tile, own run (activity of ``u_tile_0``)
-     - 3.994
-     - ``dtf_tile_signoff``
+     - 9.402
    * - top, VDD_TRIG (eight tiles at their own run's power)
-     - 31.96
-     - ``dtf_top_signoff``
-   * - top, VDD (own cells 4.44, SRAMs 2 x 5.42)
-     - 15.28
-     - ``dtf_top_signoff``
+     - 75.21
+   * - top, VDD (own cells 7.73, SRAMs 2 x 5.44)
+     - 18.61
    * - top, total
-     - 47.23
-     - ``dtf_top_signoff``
+     - 93.82
 
 The SRAM power is an estimate. The kit gives ``fakeram_256x64`` a typical
-view only, whose clock and leakage power is 2.42 mW an SRAM in this run, and
+view only, whose clock and leakage power is 2.44 mW an SRAM in this run, and
 sign-off adds the 3 mW of the power budget to that, so each SRAM counts
-5.42 mW, more than the 3 mW budget alone. The SRAMs carry 10.84 of the
-15.28 mW on VDD.
+5.44 mW, more than the 3 mW budget alone. The SRAMs carry 10.88 of the
+18.61 mW on VDD.
 
-Note that sign-off averages the power over the whole run (45.9 us, 39,002
-``fab_clk`` cycles), because its configuration sets no window. Random taps
-and capture run for 2,600 of those cycles. The rest is power-up, the
-signature load over the 200 MHz ring and the read-out, so the sustained part
-draws more than the average. How much more was not measured. Windowing the
-power check needs the bench to mark the sustained part and the sign-off
-configurations to name that window.
+Sign-off counts the activity from 42,457.9 to 45,280.1 ns of the run's
+46,502.9 ns, the sustained part that the bench marks, so the figures above
+are the sustained workload's, that is peak power, and not an average over
+power-up, the signature load and the read-out.
 
 Bumps
 ~~~~~
@@ -479,12 +471,11 @@ is 1.25 times the drop, since the grid is linear. ``make ir-peak``
 (``scripts/ir_peak.py``) reads both levels' sign-off folders, adds the
 levels' drops on each rail, scales them and holds the sum to 3%. It fails on
 a missing file, a figure it cannot read, or power figures of different runs
-at the two levels (``make ir-peak-faults`` plants each of these). The top's
-figures are those of the second whole run of ``dtf_top_signoff``
-(``build/signoff/dtf_top_open``), and drops are percentages of the typical
-corner's 0.70 V.
+at the two levels (``make ir-peak-faults`` plants each of these). Both levels'
+figures are those of ``make signoff`` at fc2a1ec, and drops are percentages
+of the typical corner's 0.70 V.
 
-.. list-table:: Static drop at 1.25 times the workload's power (``make ir-peak``, runs ``dtf_tile_signoff`` and ``dtf_top_signoff``)
+.. list-table:: Static drop at 1.25 times peak power (``make ir-peak`` in ``make signoff`` at fc2a1ec)
    :header-rows: 1
 
    * - Rail
@@ -495,35 +486,32 @@ corner's 0.70 V.
      - Limit (%)
      - Growth left
    * - VDD_TRIG
-     - 0.191
-     - 0.315
-     - 0.506
-     - 0.633
+     - 0.302
+     - 0.741
+     - 1.043
+     - 1.304
      - 3.0
-     - 4.7 times
+     - 2.30 times
    * - VDD, estimate
      - none
-     - 1.444
-     - 1.444
-     - 1.805
+     - 1.995
+     - 1.995
+     - 2.493
      - 3.0
-     - 1.7 times
+     - 1.20 times
    * - VSS, estimate
-     - 0.179
-     - 0.950
-     - 1.128
-     - 1.410
+     - 0.233
+     - 1.139
+     - 1.372
+     - 1.715
      - 3.0
-     - 2.1 times
+     - 1.75 times
 
 The VDD and VSS figures rest on the SRAMs' view and budget, so they are
 estimates. VDD_TRIG carries no SRAM. Each level's share is within its own
-budget (tile 0.191% of 0.4%, top 1.444% of 2.0%). The last column is how far
-the power may grow before a rail reaches 3%, which is as far as the
-sustained part may exceed the whole-run average. On VDD_TRIG the tiles may
-draw 4.7 times the measured power, and the tile's own share stays within its
-0.4% up to 2.1 times. On VDD most of the power is the SRAMs' fixed figure,
-which does not change with the window.
+budget (tile 0.302% of 0.4%, top 1.995% of 2.0% on VDD, the closest). The
+last column is how far the power at 1.25 times peak may still grow before a
+rail reaches 3%.
 
 Test
 ----

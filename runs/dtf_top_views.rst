@@ -115,6 +115,26 @@ power is not counted: 18.6 mW).
   that the view reads at -4.3 ps: the view's clock-to-output at the fast
   corner is about 9 ps slower than the flat path through the tile.
 
+Clean ``make signoff`` at fc2a1ec
+---------------------------------
+
+``make signoff`` ran from an empty ``build/`` in a fresh clone of fc2a1ec,
+started at 23:28 and ended about five hours later, the tile flow and the
+top flow at 8 threads, the tile's sign-off at 4 jobs beside the top's flow,
+the top's at 8. The tile's sign-off run: SIGNOFF PASS, 28 checks, with the
+figures of its recorded run (setup +1.8 ps, hold +4.6 ps, 9.40 mW, 0.30%).
+The top's flow gave the same netlist and SPEF as the development run above
+(equal files but for the SPEF's date), and its sign-off run: SIGNOFF FAIL,
+27 checks passed, ``slack`` failed (hold, as above), ``clocks`` and
+``electrical`` open, ``levels`` and ``record`` passed, power 93.8 mW with
+the tiles counted. After it: the hand-off folder with 25 of 25 files,
+``make ir-peak`` passed (VDD_TRIG 1.30%, VDD 2.49%, VSS 1.72% at 1.25
+times), the floorplan checks and their faults passed, scan shift, four-state,
+power-down and BIST simulations passed, and flat timing at SS met setup
+(+31 ps) and missed hold (-6.5 ps), which stopped the netlist checks'
+target; flat timing at FF, run by hand in the same clone and build, met
+setup (+347 ps) and missed hold by 12.9 ps (TNS 0.52 ns).
+
 What it showed
 --------------
 
