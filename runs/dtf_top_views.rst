@@ -119,7 +119,7 @@ Clean ``make signoff`` at fc2a1ec
 ---------------------------------
 
 ``make signoff`` ran from an empty ``build/`` in a fresh clone of fc2a1ec,
-started at 23:28 and ended about five hours later, the tile flow and the
+in about five and a half hours, the tile flow and the
 top flow at 8 threads, the tile's sign-off at 4 jobs beside the top's flow,
 the top's at 8. The tile's sign-off run: SIGNOFF PASS, 28 checks, with the
 figures of its recorded run (setup +1.8 ps, hold +4.6 ps, 9.40 mW, 0.30%).

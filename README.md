@@ -80,7 +80,7 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make handoff` | both levels' databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest |
 | `make netlist-checks`, `make netlist-faults` | scan shift, four-state, power-down and memory BIST simulations and flat timing on the final netlists, and each check's planted faults |
 | `make ir-peak` | both levels' static drop added per rail and held to 3% at 1.25 times the sustained workload's power |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; about 4.5 hours on this machine's 15 cores |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; about five and a half hours on this machine's 15 cores |
 
 ## Documents
 
