@@ -119,7 +119,7 @@ Clean ``make signoff`` at fc2a1ec
 ---------------------------------
 
 ``make signoff`` ran from an empty ``build/`` in a fresh clone of fc2a1ec,
-in about five and a half hours, the tile flow and the
+in 353 minutes, the tile flow and the
 top flow at 8 threads, the tile's sign-off at 4 jobs beside the top's flow,
 the top's at 8. The tile's sign-off run: SIGNOFF PASS, 28 checks, with the
 figures of its recorded run (setup +1.8 ps, hold +4.6 ps, 9.40 mW, 0.30%).
@@ -133,7 +133,9 @@ times), the floorplan checks and their faults passed, scan shift, four-state,
 power-down and BIST simulations passed, and flat timing at SS met setup
 (+31 ps) and missed hold (-6.5 ps), which stopped the netlist checks'
 target; flat timing at FF, run by hand in the same clone and build, met
-setup (+347 ps) and missed hold by 12.9 ps (TNS 0.52 ns).
+setup (+347 ps) and missed hold by 12.9 ps (TNS 0.52 ns). ``make
+netlist-faults`` caught all 14 planted faults, and the target ended with two
+failed steps, the top's sign-off run and the netlist checks.
 
 What it showed
 --------------

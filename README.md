@@ -80,7 +80,7 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make handoff` | both levels' databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest |
 | `make netlist-checks`, `make netlist-faults` | scan shift, four-state, power-down and memory BIST simulations and flat timing on the final netlists, and each check's planted faults |
 | `make ir-peak` | both levels' static drop added per rail and held to 3% at 1.25 times the sustained workload's power |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; about five and a half hours on this machine's 15 cores |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 353 minutes on this machine's 15 cores |
 
 ## Documents
 
@@ -154,4 +154,7 @@ timing at SS meets setup (+31 ps) and misses hold (-6.5 ps), which stopped
 the target before the fast corner; `make flat-timing-fast`, run by hand in
 the same clone and build, met setup (+347 ps) and missed hold by 12.9 ps.
 `make signoff` now runs the netlist checks with `make -k`. The hand-off folder collected all 25 files, `make
-ir-peak` passed, and the floorplan checks and their planted faults passed.
+ir-peak` passed, the floorplan checks and their planted faults passed, and
+`make netlist-faults` caught all 14 planted faults of the netlist checks.
+The target took 353 minutes and ended with two failed steps: the top's
+sign-off run and the netlist checks (flat timing's hold).
