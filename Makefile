@@ -54,6 +54,9 @@ handoff:
 # against the top's 8 threads (output in build/signoff/dtf_tile.log); the
 # checks after the top's sign-off read both runs and start once both ended.
 SIGNOFF_TILE_JOBS ?= 4
+# The netlist checks are single simulations and timing runs of up to
+# NETLIST_THREADS (4) threads each, run three at a time.
+NETLIST_JOBS ?= 3
 signoff_top_steps := \
   "$(MAKE) top-final top-handoff" \
   "signoff run signoff/dtf_top.toml -j 8 --out build/signoff/dtf_top"
@@ -62,8 +65,8 @@ signoff_steps := \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
   "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
   "$(MAKE) check-floorplan-faults check-floorplan-faults-top" \
-  "$(MAKE) -k netlist-checks" \
-  "$(MAKE) -k netlist-faults"
+  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-checks" \
+  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-faults"
 
 signoff:
 	@failed=0; \

@@ -67,6 +67,53 @@ set clock_to_output [tcl::mathfunc::min {*}[lmap {match first} \
 set tile_insertion [expr {$clock_to_output > $tree_delay ? $tree_delay : 0.0}]
 utl::info FLW 930 "Tile view: tree $tree_delay ps, shortest clock to output $clock_to_output ps, balanced at $tile_insertion ps."
 
+# FAR LEAVES
+# A register far from the rest of its zone (the isolation stages held in
+# the north band over each tile's middle) hung 55 to 74 um of wire from its
+# leaf buffer, and isolate_q[2] read 77.9 ps of clock slew at TT against
+# 60 ps. A register more than 52 um of wire from its leaf driver (beyond
+# the leaves that passed) gets a BUFx4 halfway along the leaf's path, up or
+# down first and then along the row, so that each half is short.
+set far_leaf_um 52.0
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    set rise [expr {abs($y - $driver_y)}]
+    set run [expr {abs($x - $driver_x)}]
+    set length [ord::dbu_to_microns [expr {$rise + $run}]]
+    if {$length <= $far_leaf_um} continue
+    set half [expr {($rise + $run) / 2}]
+    if {$half <= $rise} {
+      set mid_x $driver_x
+      set mid_y [expr {$driver_y + ($y > $driver_y ? $half : -$half)}]
+    } else {
+      set mid_x [expr {$driver_x + ($x > $driver_x ? 1 : -1) * ($half - $rise)}]
+      set mid_y $y
+    }
+    set name "clock_far_leaf_[incr far_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $buffer setLocation [expr {int($mid_x)}] [expr {int($mid_y)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 937 [format "Far leaf: %s %.1f um from %s, BUFx4 halfway." \
+      [$inst getName] $length [[$driver getInst] getName]]
+  }
+}
+if {$far_count} { detailed_placement }
+
 # BRANCHES
 # A branch is the input pin of a zone root or a clock gate feed, and what
 # it clocks. A tile counts with its clock pin and the insertion delay.

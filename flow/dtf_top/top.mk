@@ -146,35 +146,40 @@ top_eco = cd $(ROOT) && rm -f $(TOP_WORK)/eco.spef $(TOP_WORK)/eco_swaps.txt $(T
     PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
     openroad -no_init -exit flow/dtf_top/eco.tcl >> $(TOP_WORK)/eco.log 2>&1 || exit 1; \
   done && \
-  ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt \
+  ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUT=$(TOP_RESULTS)/5_route_swap.odb ECO_SWAPS=$(TOP_WORK)/eco_swaps.txt \
     openroad -no_init -exit flow/common/eco_apply.tcl >> $(TOP_WORK)/eco.log 2>&1
 
 top-eco: top-route
 	$(call top_stage,eco,route,$(TOP_FLOW_DIR)/eco.tcl $(ROOT)/flow/common/eco_apply.tcl $(TOP_SDCS), \
 	  $(top_eco) && grep FLW-096 $(TOP_WORK)/eco.log)
 
-# HOLD BUFFERS ON THE ROUTED DATABASE (not yet a stage of top-final)
-# Delay buffers in front of the hold misses that the Vt swaps leave, with
-# only their nets routed again (eco_hold.tcl), from 5_route.odb into
-# 5_route_hold.odb. These settings put one BUFx2 on each endpoint under
-# 3 ps (36 on the run at fc2a1ec: hold +3.0 ps at FF, 0 router violations).
-# Aiming at 12 ps, 199 buffers stopped the router on a pin without access
-# (DRT-1231), so the stage is not yet in the flow.
-TOP_HOLD_BUFFER_PS ?= 3
-top-eco-hold:
-	cd $(ROOT) && ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
-	  ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(TOP_RESULTS)/5_route_hold.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
-	  ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SETUP_PS=5 ECO_HOLD_BUFFER_PS=$(TOP_HOLD_BUFFER_PS) \
-	  ECO_HOLD_STEP_FAST_PS=10 ECO_HOLD_STEP_SLOW_PS=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
-	  ECO_DRC=$(TOP_WORK)/eco_hold_drc.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	  FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	  openroad -threads $(TOP_CORES) -no_init -exit flow/dtf_top/eco_hold.tcl > $(TOP_WORK)/eco_hold.log 2>&1 \
-	  && grep -E "FLW-097[0-4]" $(TOP_WORK)/eco_hold.log
+# HOLD BUFFERS AND SLEW REPEATERS ON THE ROUTED DATABASE
+# Delay buffers in front of the hold misses that the Vt swaps leave, and a
+# repeater in the band on each long net still over 300 ps of slew, with only
+# their nets and their neighbours' routed again (eco_hold.sh and
+# eco_hold.tcl), from 5_route_swap.odb into 5_route.odb. Each endpoint under
+# TOP_HOLD_BUFFER_PS at FF or SS, in func or tiles_off, gets one BUFx2 for
+# each 10 ps it lacks where setup keeps 40 ps a buffer. The target lies above
+# zero because flat timing reads hold on the paths out of the tiles 6 to
+# 9 ps worse than the top with the tile's view (run dtf_top_views).
+TOP_HOLD_BUFFER_PS ?= 12
+top_eco_hold = cd $(ROOT) && ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
+  ECO_IN=$(TOP_RESULTS)/5_route_swap.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
+  ECO_HOLD_MODES=sdc/dtf_top/tiles_off.sdc ECO_WORK=$(TOP_WORK) ECO_CORES=$(TOP_CORES) \
+  ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SETUP_PS=5 ECO_HOLD_BUFFER_PS=$(TOP_HOLD_BUFFER_PS) \
+  ECO_HOLD_STEP_FAST_PS=10 ECO_HOLD_STEP_SLOW_PS=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_NEIGHBOUR_UM=1.0 \
+  ECO_SLEW_PS=300 ECO_REPEATER_SPAN_UM=80 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
+  ECO_DRC=$(TOP_WORK)/eco_hold_drc.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+  PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl bash flow/dtf_top/eco_hold.sh
+
+top-eco-hold: top-eco
+	$(call top_stage,hold,eco,$(TOP_FLOW_DIR)/eco_hold.sh $(TOP_FLOW_DIR)/eco_hold.tcl $(TOP_SDCS), \
+	  $(top_eco_hold))
 
 # Final database, netlist, SPEF and the GDS with the tile's merged in
-top-final: top-eco
-	$(call top_stage,final,eco,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
+top-final: top-eco-hold
+	$(call top_stage,final,hold,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds)
 
 # HAND-OFF
