@@ -6,7 +6,7 @@
 # without access point (DRT-1231), that pin's net is routed again too, and
 # the session runs once more from the same input, at most three times.
 # Environment: as eco_hold.tcl, with ECO_WORK (logs and lists), ECO_CORES,
-# ECO_HOLD_MODES (SDC files).
+# ECO_HOLD_MODES (SDC files) and, optionally, ECO_HOLD_REROUTE_PINS.
 set -u -o pipefail
 rm -f "$ECO_WORK"/eco_hold_*.log "$ECO_WORK"/eco_hold_*.txt "$ECO_OUT"
 extra=
@@ -18,7 +18,8 @@ for sdc in $ECO_HOLD_MODES; do
   grep -q "FLW-0976" "$ECO_WORK/eco_hold_$mode.log" || { echo "eco_hold: no list written for $mode"; exit 1; }
   extra="$extra $ECO_WORK/eco_hold_$mode.txt"
 done
-pins=
+# Pins named by the caller, else none
+pins=${ECO_HOLD_REROUTE_PINS:-}
 for attempt in 1 2 3; do
   log=$ECO_WORK/eco_hold_$attempt.log
   if ECO_HOLD_EXTRA="$extra" ECO_HOLD_REROUTE_PINS="$pins" \
@@ -26,7 +27,8 @@ for attempt in 1 2 3; do
     grep -E "FLW-09(7[0-9]|80)" "$log"
     exit 0
   fi
-  new=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log" | tr -d '\\')
+  # The pin's name as the database holds it, escapes and all
+  new=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
   if [ -z "$new" ]; then
     tail -20 "$log"; echo "eco_hold: attempt $attempt failed ($log)"; exit 1
   fi

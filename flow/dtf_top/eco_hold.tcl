@@ -191,14 +191,20 @@ set_placement_padding -instances [get_cells [lmap inst $new_insts { string map {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# The nets of the new buffers' neighbours: every cell in a buffer's row
-# whose box comes within the distance of the buffer's box.
+# The nets of the new buffers' neighbours: every cell in a buffer's row, or
+# in the rows above and below, whose box comes within the distance of the
+# buffer's box. The router stopped on scan inputs of registers beside the
+# new buffers whose nets had kept their wires (DRT-1231).
 set margin [ord::microns_to_dbu $::env(ECO_HOLD_NEIGHBOUR_UM)]
-# Standard cells are one row high, so the boxes are kept by row.
+# Standard cells are one row high, so the boxes are kept by row, in the
+# buffer's own row and the rows above and below it.
 set boxes {}
 foreach inst $new_insts {
   set box [$inst getBBox]
-  dict lappend boxes [$box yMin] [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    dict lappend boxes $row [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
 }
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -220,7 +226,9 @@ foreach inst [$block getInsts] {
   }
 }
 set named 0
-foreach name $::env(ECO_HOLD_REROUTE_PINS) {
+# Names as the router prints them, with the database's escapes kept: split
+# on blanks only, since a Tcl list would drop the backslashes.
+foreach name [regexp -all -inline {\S+} $::env(ECO_HOLD_REROUTE_PINS)] {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} { utl::error FLW 979 "Hold: pin $name of ECO_HOLD_REROUTE_PINS not found." }
   set net [$iterm getNet]
