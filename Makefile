@@ -51,7 +51,7 @@ handoff:
 # the project's own checks. Every step runs, and the target fails at the end
 # if any step failed, so that one run lists all the open work. The tile's
 # sign-off run needs only the tile and runs beside the top's flow, at 4 jobs
-# against the top's 8 threads (output in build/signoff/dtf_tile.log); the
+# against the top's 10 threads (output in build/signoff/dtf_tile.log); the
 # checks after the top's sign-off read both runs and start once both ended.
 SIGNOFF_TILE_JOBS ?= 4
 # The netlist checks are single simulations and timing runs of up to

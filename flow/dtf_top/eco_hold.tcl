@@ -242,6 +242,18 @@ foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# With ECO_HOLD_REROUTE_ALL = 1 every signal and clock net loses its wires
+# and the router starts afresh from the global routes, which the new nets'
+# join: the remedy once an incremental run stopped on a pin without access.
+if {[info exists ::env(ECO_HOLD_REROUTE_ALL)] && $::env(ECO_HOLD_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 988 "Hold: the wires of all $cleared routed nets removed, routed again from the global routes."
+}
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \

@@ -17,8 +17,8 @@ TOP_REV ?=
 TOP_RTL_ROOT := $(if $(TOP_REV),$(TOP_WORK)/rtl/$(TOP_REV),$(ROOT))
 TOP_VIEWS := $(TOP_WORK)/tile_views
 
-# Threads of each flow step, four while the tile routes on the same machine
-TOP_CORES ?= 8
+# Threads of each flow step: ten, beside the tile's sign-off run at four jobs
+TOP_CORES ?= 10
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dtf_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   TOP_RTL_ROOT=$(TOP_RTL_ROOT) TILE_VIEWS=$(TOP_VIEWS)
