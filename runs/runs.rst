@@ -203,3 +203,14 @@ Top (``dtf_top``)
      - 0 at global route
      - 0 router violations, sign-off routing and DRC pass
      - 959 x 104 um die
+   * - ``dtf_top_eco``, development run
+     - 3790c55, flow 39f7332, tile views of 00c847a
+     - routed, Vt-swap ECO, hold stage (746 hold buffers, 4 band
+       repeaters), GDS; its sign-off run was cut off by a stop of the
+       machine
+     - +12.0 after the Vt-swap ECO, before the hold stage
+     - 
+     - -5.8 at FF before the hold stage; not read after it
+     - 0 at global route
+     - 0 after the hold stage's routing
+     - 959 x 104 um die
