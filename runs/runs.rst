@@ -209,7 +209,7 @@ Top (``dtf_top``)
        repeaters), GDS; its sign-off run was cut off by a stop of the
        machine
      - +12.0 after the Vt-swap ECO, before the hold stage
-     - 
+     -
      - -5.8 at FF before the hold stage; not read after it
      - 0 at global route
      - 0 after the hold stage's routing
