@@ -91,3 +91,29 @@ sign-off figure of it exists. The retry at 14 threads with the first pin
 named is why ``eco_hold.sh`` now accumulates named pins across sessions, and
 the fourth session (all wires removed) was added after it; that session has
 not yet been run.
+
+``make signoff`` at 2acb382
+---------------------------
+
+From an empty ``build/`` in a fresh clone, started 10:11 UTC: tile flow at
+8 threads, top flow at 10 (``TOP_CORES``), the tile's sign-off run at 4 jobs
+beside the top's flow. Log: the run's console output and
+``build/dtf_top/eco_hold_*.log`` (not committed).
+
+- Tile: SIGNOFF PASS, 28 checks passed, setup +1.8 ps at SS, hold +4.6 ps
+  at FF, 9.40 mW, the same figures as at fc2a1ec.
+- Top, up to the Vt-swap ECO: every figure equal to the development run
+  above (the same six far leaves, 79 + 4 balancing buffers, 3,632 and 286
+  hold buffers, 196 swaps, setup +12.0 ps at SS, hold -5.8 ps at FF,
+  ``wire1490/A`` at 341.2 ps), so the top's placement and tree did not
+  change between 8 and 10 threads.
+- Hold stage: 682 endpoints in ``func`` and 592 in ``tiles_off`` under 12
+  ps, 746 ``BUFx2`` and 4 ``BUFx4f`` repeaters (``_10106_/B``,
+  ``_10112_/B``, ``wire1490/A``, ``wire1994/A``, 311 to 341 ps and 94 um
+  from their drivers); 1,352 neighbour cells, 2,829 nets routed again.
+  Session 1 stopped on ``u_capture.wptr[0]/SI`` (DRT-1231), session 2 with
+  it named on ``u_top_regs.cap_trig[16]/SI``, the same two pins as in the
+  development run at 8 and 14 threads.
+  Session 3, with both pins named, routed clean (0 violations) and wrote
+  ``5_route.odb`` at 15:35 UTC; ``top-final`` and ``top-handoff`` ended
+  without error at 15:50, and the top's sign-off run started then.
