@@ -117,3 +117,62 @@ beside the top's flow. Log: the run's console output and
   Session 3, with both pins named, routed clean (0 violations) and wrote
   ``5_route.odb`` at 15:35 UTC; ``top-final`` and ``top-handoff`` ended
   without error at 15:50, and the top's sign-off run started then.
+
+The top's sign-off run (``signoff run signoff/dtf_top.toml -j 8``, 15:50 to
+17:00 UTC) ends in SIGNOFF FAIL, 26 checks passed, four failed:
+
+- ``slack`` and ``electrical``: only because their pending rows (hold,
+  slew) no longer had a failing item; setup +8.6 ps at SS (func), hold
+  +10.3 ps at FF, every mode and corner met, no slew or capacitance miss.
+- ``clocks``: the pending row on clock slew at TT likewise had nothing
+  under it; and ``port_skew`` in ``func`` and ``tiles_off`` at SS:
+  ``u_control_pipe.position_rst_n[4]`` (the first flop of the chain from
+  ``scan_in[7]``) at 981.2 ps against the port registers' mean of 918.4 ps,
+  62.8 ps where 58.8 ps is allowed; at fc2a1ec the worst was 54.1 ps. Its
+  clock runs through zone 4's branch, padded by ``post_cts.tcl`` with six
+  delay buffers (``clock_delay_42`` to ``46`` and ``83``) to the branches'
+  common target on placement parasitics.
+- ``ir``: VDD 2.02% (at most 2%), 14.2 mV at ``clock_delay_79`` at x 957.1
+  um; 1.99% at fc2a1ec. The bump map gives VDD a site in every eighth
+  column over the tile row, the last at x 628.5 um.
+- ``drc`` (212 of 1,056 windows), ``lvs``, ``routing``, ``goals`` (die area
+  99,951 um2), ``equiv``, ``gatesim``, ``mutants`` and the rest pass. Power
+  93.98 mW at TT on the sustained workload.
+
+Excerpt of the run's console report (fail and summary lines)::
+
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row dtf_top:electrical:slew/*: remove the row
+    FAIL  slack        54 of 55 items passed
+            fail pending/hold/*: nothing fails under the pending row dtf_top:slack:hold/*: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail drop/VDD: 2.0244 % (at most 2), 14.2 mV at clock_delay_79 (957.123, 87.75)
+    FAIL  clocks       22 of 25 items passed
+            fail port_skew/func/SS/fab_clk: 0.062835 ns (at most 0.0588), u_control_pipe.position_rst_n[4]$_DFF_P_/CLK at 0.9812, mean 0.9184; 1 of 79 port registers over
+            fail port_skew/tiles_off/SS/fab_clk: 0.062835 ns (at most 0.0588), u_control_pipe.position_rst_n[4]$_DFF_P_/CLK at 0.9812, mean 0.9184; 1 of 79 port registers over
+            fail pending/slew/*/TT: nothing fails under the pending row dtf_top:clocks:slew/*/TT: remove the row
+    PASS  drc          3 of 3 items passed
+    figures: ... die_area_um2=99951 core_area_um2=98804 cell_area_um2=2260.9 wire_length_um=2.5239e+05 power_mw=93.977 period_ns=1.176 setup_slack_ns=0.008622 hold_slack_ns=0.010313 timed_endpoints=16101 exceptions=18 excepted_endpoints=496
+    SIGNOFF FAIL dtf_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+After the top's sign-off run, in the same ``make signoff``: the hand-off
+folder collected 25 of 25 files; ``make ir-peak`` passed (at 1.25 times
+the sustained workload's power, tile and top added: VDD_TRIG 1.30%, VDD
+2.53% and VSS 1.72%, the last two estimates) and caught its four planted
+faults; ``make check-floorplan`` passed (top SLVT 48 of 13,743 cells,
+0.3%; 9 scan chains of 166 to 457 flops) and its planted faults were
+caught.
+
+The stale pending rows are removed after this run, and rows for the port
+register and the VDD drop are added (``signoff/pending``).
+
+Next steps, not yet run
+-----------------------
+
+- Port register: the Vt-swap ECO's clock rounds can judge the port
+  registers against the window on the extracted wires and swap or size a
+  delay buffer of the late branch in its footprint (zone 4 needs about 4
+  ps, one ``BUFx2`` from R to SL takes about 7).
+- VDD drop: a VDD site at the strip's east end in ``scripts/bump_map.tcl``
+  (a column whose VSS site then moves), with its M9 strap, and the bump map
+  and ``power.sources`` written again.

@@ -106,6 +106,16 @@ Tile (``dtf_tile``)
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - the same database as ``dtf_tile_signoff``, 9.40 mW, 0.30% drop
 
+   * - ``make signoff`` at 2acb382
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - the same figures as at fc2a1ec, 9.40 mW
+
 Top (``dtf_top``)
 -----------------
 
@@ -214,3 +224,14 @@ Top (``dtf_top``)
      - 0 at global route
      - 0 after the hold stage's routing
      - 959 x 104 um die
+   * - ``dtf_top_eco``, ``make signoff`` at 2acb382
+     - 3790c55, tile views of the same run
+     - the whole flow from an empty ``build/``: hold stage (746 hold
+       buffers, 4 band repeaters), GDS with the tile's, SIGNOFF FAIL on one
+       port register's skew (62.8 ps, window 58.8) and VDD drop (2.02%)
+     - +8.6
+     - 0
+     - +10.3
+     - 0 at global route
+     - 0 router violations, sign-off routing and DRC pass
+     - 959 x 104 um die, 93.98 mW

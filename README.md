@@ -15,40 +15,40 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Routed tile](runs/dtf_tile_route.png)
 
 The tile is **signed off**: `make signoff` from an empty `build/` at commit
-fc2a1ec ends its sign-off run in SIGNOFF PASS, with the same figures as its
+2acb382 ends its sign-off run in SIGNOFF PASS, with the same figures as its
 recorded run (`runs/dtf_tile_signoff.rst`). The top is **not signed off**.
 The same `make signoff` routes it to GDS with the tile's GDS merged in, and
-its sign-off run in all three modes ends in SIGNOFF FAIL: setup is met at
-every corner, but hold misses by 4.3 ps at FF and 4.5 ps at TT on 15 paths
-from tile outputs into the hub link, one clock pin sees 77.9 ps of slew at
-TT, and one repeater input 344 ps at SS. Flat timing meets setup and misses
-hold. Each is listed with its figure and cause in `signoff/pending` and
-under Status. The top's figures below come from that run (record
-`runs/dtf_top_views.rst`).
+its sign-off run in all three modes ends in SIGNOFF FAIL on two items: one
+port register's clock arrives 62.8 ps after the port registers' mean at SS
+(window 58.8 ps), and the static drop on VDD reads 2.02% against 2.0% at the
+strip's east end. Setup (+8.6 ps at SS), hold (+10.3 ps at FF), slew and
+clock slew now pass. Each open item is listed with its figure and cause in
+`signoff/pending` and under Status; the top's figures below come from that
+run (record `runs/dtf_top_eco.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, routed | met, 1.176 ns less 35 ps, 5% OCV | +1.8 ps | `make signoff` at fc2a1ec; `runs/dtf_tile_signoff.rst` |
-| Tile hold at FF, routed | met, 8 ps uncertainty | +4.6 ps | `make signoff` at fc2a1ec |
-| Tile slew | 320 ps | 319.7 ps at FF, after a Vt-swap ECO | `make signoff` at fc2a1ec |
-| Top setup at SS, routed | met | +8.8 ps, met in every mode and corner | `make signoff` at fc2a1ec; `runs/dtf_top_views.rst` |
-| Top hold at FF, routed | met | -4.3 ps at FF and -4.5 ps at TT on 15 paths from tile outputs (open); +3.0 ps with the hold-buffer ECO on a copy of the database | `make signoff` at fc2a1ec; `runs/dtf_top_views.rst` |
-| Top slew | 320 ps | 1 pin at 344 ps at SS (open) | `make signoff` at fc2a1ec |
-| Top clock slew at TT | 60 ps | 77.9 ps on 1 pin (open) | `make signoff` at fc2a1ec |
+| Tile setup at SS, routed | met, 1.176 ns less 35 ps, 5% OCV | +1.8 ps | `make signoff` at 2acb382; `runs/dtf_tile_signoff.rst` |
+| Tile hold at FF, routed | met, 8 ps uncertainty | +4.6 ps | `make signoff` at 2acb382 |
+| Tile slew | 320 ps | 319.7 ps at FF, after a Vt-swap ECO | `make signoff` at fc2a1ec (sign-off `electrical` passes at 2acb382) |
+| Top setup at SS, routed | met | +8.6 ps, met in every mode and corner | `make signoff` at 2acb382; `runs/dtf_top_eco.rst` |
+| Top hold at FF, routed | met | +10.3 ps at FF, met in every mode and corner, after 746 hold buffers of the hold stage | `make signoff` at 2acb382; `runs/dtf_top_eco.rst` |
+| Top slew | 320 ps | met (sign-off `electrical`); 4 band repeaters on nets of 311 to 341 ps | `make signoff` at 2acb382 |
+| Top clock slew at TT | 60 ps | met (sign-off `clocks`); 55.1 ps at worst on the ECO's own extraction | `make signoff` at 2acb382 |
 | Tile inputs' transition at the top | 80 ps, the tile view's limit | met at every pin | `make signoff` at fc2a1ec |
-| Port registers against the mean arrival | within 58.8 ps | 54.1 ps at worst (SS) | top sign-off `clocks` |
+| Port registers against the mean arrival | within 58.8 ps | 62.8 ps on `u_control_pipe.position_rst_n[4]` at SS (open) | top sign-off `clocks` in `make signoff` at 2acb382 |
 | Flat timing, top with eight tile netlists and SPEF | met | setup +31 ps at SS; hold -12.9 ps at FF and -6.5 ps at SS (open) | `make flat-timing` in `make signoff` at fc2a1ec, FF by hand in its build |
 | Top placed setup at SS | within 59 ps | +94.7 ps (-1,235.7 ps before the control pipeline) | `runs/dtf_top_pipe.rst`, `runs/dtf_top_place.rst` |
 | Product terms | 12 to 24, nearest 26,000 cells | 12 (27,630 cells less buffers) | `doc/plan.rst` |
 | Tile utilization | 54% | 54.0% placed, 56.6% final | `runs/dtf_tile_signoff.rst` |
-| Die area | tile at most 8,330 um2, top at most 100,000 um2 | 8,328 um2 (91.26 um square), 99,952 um2 (959.04 x 104.22 um) | sign-off `goals` |
+| Die area | tile at most 8,330 um2, top at most 100,000 um2 | 8,328 um2 (91.26 um square), 99,951 um2 (959.04 x 104.22 um) | sign-off `goals` |
 | Channels | at most 10 um | 9.83 um | `make check-floorplan` |
 | Aspect ratio | about 10:1 | 9.2:1 | `make check-floorplan` |
-| SLVT share | at most 25% a level | tile 0.55% (175 of 31,768 cells), top 0.72% (132 of 18,241), final netlists | `make signoff` at fc2a1ec |
-| Static IR drop at the sustained workload's power | tile 0.4%, top 2.0% | tile 0.30% at 9.40 mW; top VDD 1.99%, VDD_TRIG 0.74%, VSS 1.14% at 93.8 mW, an estimate (SRAM power from its typical-only view and the 3 mW budget) | sign-off `ir` in `make signoff` at fc2a1ec |
-| Static IR drop at 1.25 times peak, tile and top added | 3% | VDD_TRIG 1.30%, VDD 2.49%, VSS 1.72% (VDD and VSS estimates) | `make ir-peak` in `make signoff` at fc2a1ec |
+| SLVT share | at most 25% a level | tile 0.55% (175 of 31,768 cells, `make signoff` at fc2a1ec); top 0.68% (129 of 18,978 cells, `make signoff` at 2acb382), counted in the final netlists | the final netlists' cell names |
+| Static IR drop at the sustained workload's power | tile 0.4%, top 2.0% | tile 0.30% at 9.40 mW; top VDD 2.02% (open), VDD_TRIG 0.74%, VSS 1.14% at 93.98 mW, an estimate (SRAM power from its typical-only view and the 3 mW budget) | sign-off `ir` in `make signoff` at 2acb382 |
+| Static IR drop at 1.25 times peak, tile and top added | 3% | VDD_TRIG 1.30%, VDD 2.53%, VSS 1.72% (VDD and VSS estimates) | `make ir-peak` in `make signoff` at 2acb382 |
 | Tile DRC and LVS | no class beyond a stock block's | pass | tile sign-off `drc`, `lvs` |
 | Top DRC, LVS and routing | no class beyond a stock block's, no router marker | pass | top sign-off `drc`, `lvs`, `routing` |
 | Throughput | 8 snapshots a cycle | 8.0 | bench `+test=workload` |
@@ -96,37 +96,32 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 Closed: the specification, model, RTL and bench at full size (the RTL is
 frozen), both levels placed at 850 MHz, and the tile, which is routed and
-signed off. The recorded figures of both levels' sign-off runs are in
-`runs/signoff.csv` (the tile's equal the clean run's; the top's are those of
-run `dtf_top_trees`, since the clean run was not run with `--record`).
+signed off. The recorded figures in `runs/signoff.csv` are those of earlier
+runs (the tile's equal the clean runs'; the top's are those of run
+`dtf_top_trees`), since `make signoff` does not run the command with
+`--record`.
 
-`make signoff` ran end to end from an empty `build/` at commit fc2a1ec on
-this machine, at fixed thread counts (tile flow 8, top flow 8, sign-off 4
-and 8 jobs). The tile's sign-off run passed. The top's flow reached GDS, and
-its sign-off run failed on hold, with clock slew and slew open. The top's
-figures equal those of the development run `dtf_top_views` at the same
-commit, which the record describes. What stays open, in `signoff/pending`:
+`make signoff` ran end to end from an empty `build/` at commit 2acb382 on
+this machine, at fixed thread counts (tile flow 8, top flow 10, sign-off 4
+and 8 jobs), from 10:11 UTC; the top's sign-off run ended at 17:00 UTC. The
+tile's sign-off run passed. The top's flow reached GDS, and its sign-off
+run ended in SIGNOFF FAIL with 26 checks passed: setup (+8.6 ps at SS),
+hold (+10.3 ps at FF, after the hold stage's 746 buffers), slew and clock
+slew met in every mode and corner, DRC, LVS and routing clean. Its failures
+were two open items and three pending rows of the run before whose items
+now pass (hold, slew and clock slew), which the command asks to be removed;
+they are removed after the run. What stays open, in `signoff/pending`
+(record `runs/dtf_top_eco.rst`):
 
-- Hold: -4.3 ps at FF and -4.5 ps at TT on 15 endpoints, all from tile
-  outputs into the hub link's stage registers, and -0.2 ps on one SRAM data
-  input in `tiles_off`. The global router's parasitics put the registers'
-  clock 60 to 75 ps later at FF than extraction does, so the repair there
-  judged hold against a tile clock that runs about 50 ps late once
-  extracted. A routed hold-buffer ECO (`flow/dtf_top/eco_hold.tcl`,
-  `make top-eco-hold`) was written after the run; on a copy of its
-  database one buffer on each of 36 endpoints gave +3.0 ps at FF with setup
-  +8.1 ps at SS. It is not yet a stage of `top-final`: aimed at 12 ps, with
-  199 buffers, the router stopped on a pin without access point.
-- Clock slew of 77.9 ps at TT on `u_control_pipe.isolate_q[2]` (limit 60
-  ps): the register sits in the north band over tile 2, 48 um east of its
-  zone's cluster.
-- Slew of 344 ps at SS on one repeater input on the top input
-  `hub_east_in[47]` (limit 320 ps).
-- Flat timing with all eight tile netlists and their SPEF meets setup
-  (+31 ps at SS, -7.3 ps before the tile's views took setup at an 80 ps
-  input transition) and misses hold by 12.9 ps at FF and 6.5 ps at SS, on
-  the paths that the top's own timing reads at -4.3 ps, and by 5.8 ps at FF
-  after the 36 hold buffers above.
+- Port register skew: `u_control_pipe.position_rst_n[4]`, the first flop
+  of the chain from `scan_in[7]`, sees the clock 62.8 ps after the port
+  registers' mean at SS, against a 58.8 ps window (54.1 ps at fc2a1ec).
+  `post_cts.tcl` balances each zone's branch to one target on placement
+  parasitics; zone 4's branch, with six delay buffers, arrives late once
+  extracted, and no step on the routed database checks the window.
+- Static drop on VDD: 2.02% against 2.0%, 14.2 mV at the strip's east end.
+  The bump map gives VDD a site in every eighth column over the tile row,
+  the last at x 628.5 um, so the east 330 um are fed along the straps.
 
 Three faults of the timing views and of flat timing were found and fixed
 (`runs/dtf_top_views.rst`): the tile's views gave each input's
@@ -144,6 +139,14 @@ every cycle in either of the ring node's FIFOs, which matters only with all
 four entries full while the reader can read, which the ring's frame rates
 never allow; and the tile's ring stop taking every idle word as valid,
 which the top ignores between frames.
+
+In `make signoff` at 2acb382, after the top's sign-off run, the hand-off
+folder collected all 25 files, `make ir-peak` passed and caught its four
+planted faults, and the floorplan checks and their planted faults passed.
+The netlist checks (scan shift, four-state, power-down, memory BIST and
+flat timing on the final netlists) and their planted faults were still
+running when this was written; their figures below are those of
+`make signoff` at fc2a1ec.
 
 The project's own checks ran in `make signoff` at fc2a1ec, on that run's
 final netlists and databases: the scan shift of every chain at both levels,
