@@ -163,7 +163,15 @@ faults; ``make check-floorplan`` passed (top SLVT 48 of 13,743 cells,
 0.3%; 9 scan chains of 166 to 457 flops) and its planted faults were
 caught.
 
-The stale pending rows are removed after this run, and rows for the port
+Flat timing (``make flat-timing``: the top's final netlist with all eight
+tile netlists and their SPEF, 273,132 instances, one corner a session) met
+at both corners: setup +14 ps at SS and +332 ps at FF, hold +23 ps at SS
+and +5 ps at FF (-6.5 and -12.9 ps at fc2a1ec). The 12 ps target of the hold
+stage covered the 6 to 9 ps by which flat timing reads the tile-output
+paths worse than the tile's view. The scan shift of every chain at both
+levels and March C- on both SRAMs passed.
+
+The stale pending rows, and the row on flat timing, are removed after this run, and rows for the port
 register and the VDD drop are added (``signoff/pending``).
 
 Next steps, not yet run

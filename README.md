@@ -39,7 +39,7 @@ run (record `runs/dtf_top_eco.rst`).
 | Top clock slew at TT | 60 ps | met (sign-off `clocks`); 55.1 ps at worst on the ECO's own extraction | `make signoff` at 2acb382 |
 | Tile inputs' transition at the top | 80 ps, the tile view's limit | met at every pin | `make signoff` at fc2a1ec |
 | Port registers against the mean arrival | within 58.8 ps | 62.8 ps on `u_control_pipe.position_rst_n[4]` at SS (open) | top sign-off `clocks` in `make signoff` at 2acb382 |
-| Flat timing, top with eight tile netlists and SPEF | met | setup +31 ps at SS; hold -12.9 ps at FF and -6.5 ps at SS (open) | `make flat-timing` in `make signoff` at fc2a1ec, FF by hand in its build |
+| Flat timing, top with eight tile netlists and SPEF | met | setup +14 ps at SS and +332 ps at FF; hold +23 ps at SS and +5 ps at FF; 273,132 instances | `make flat-timing` in `make signoff` at 2acb382 |
 | Top placed setup at SS | within 59 ps | +94.7 ps (-1,235.7 ps before the control pipeline) | `runs/dtf_top_pipe.rst`, `runs/dtf_top_place.rst` |
 | Product terms | 12 to 24, nearest 26,000 cells | 12 (27,630 cells less buffers) | `doc/plan.rst` |
 | Tile utilization | 54% | 54.0% placed, 56.6% final | `runs/dtf_tile_signoff.rst` |
@@ -143,10 +143,13 @@ which the top ignores between frames.
 In `make signoff` at 2acb382, after the top's sign-off run, the hand-off
 folder collected all 25 files, `make ir-peak` passed and caught its four
 planted faults, and the floorplan checks and their planted faults passed.
-The netlist checks (scan shift, four-state, power-down, memory BIST and
-flat timing on the final netlists) and their planted faults were still
-running when this was written; their figures below are those of
-`make signoff` at fc2a1ec.
+Of the netlist checks on the final netlists, flat timing (the top with all
+eight tile netlists and their SPEF, 273,132 instances) met at both corners:
+setup +14 ps at SS and +332 ps at FF, hold +23 ps at SS and +5 ps at FF. The
+scan shift of every chain at both levels and March C- on both SRAMs passed.
+The four-state and power-down simulations and the planted faults of the
+netlist checks were still running when this was written; their figures
+below are those of `make signoff` at fc2a1ec.
 
 The project's own checks ran in `make signoff` at fc2a1ec, on that run's
 final netlists and databases: the scan shift of every chain at both levels,
