@@ -22,7 +22,7 @@ its sign-off run in all three modes ends in SIGNOFF FAIL on two items: one
 port register's clock arrives 62.8 ps after the port registers' mean at SS
 (window 58.8 ps), and the static drop on VDD reads 2.02% against 2.0% at the
 strip's east end. Setup (+8.6 ps at SS), hold (+10.3 ps at FF), slew and
-clock slew now pass. Each open item is listed with its figure and cause in
+clock slew now pass, and flat timing with all eight tile netlists is met. Each open item is listed with its figure and cause in
 `signoff/pending` and under Status; the top's figures below come from that
 run (record `runs/dtf_top_eco.rst`).
 
