@@ -147,9 +147,9 @@ Of the netlist checks on the final netlists, flat timing (the top with all
 eight tile netlists and their SPEF, 273,132 instances) met at both corners:
 setup +14 ps at SS and +332 ps at FF, hold +23 ps at SS and +5 ps at FF. The
 scan shift of every chain at both levels and March C- on both SRAMs passed.
-The four-state and power-down simulations and the planted faults of the
-netlist checks were still running when this was written; their figures
-below are those of `make signoff` at fc2a1ec.
+The four-state simulation of the top and the power-down simulation passed.
+The planted faults of the netlist checks were still running when this was
+written; the paragraph below is the record of `make signoff` at fc2a1ec.
 
 The project's own checks ran in `make signoff` at fc2a1ec, on that run's
 final netlists and databases: the scan shift of every chain at both levels,
