@@ -148,8 +148,11 @@ eight tile netlists and their SPEF, 273,132 instances) met at both corners:
 setup +14 ps at SS and +332 ps at FF, hold +23 ps at SS and +5 ps at FF. The
 scan shift of every chain at both levels and March C- on both SRAMs passed.
 The four-state simulation of the top and the power-down simulation passed.
-The planted faults of the netlist checks were still running when this was
-written; the paragraph below is the record of `make signoff` at fc2a1ec.
+Of the 14 planted faults of the netlist checks, 13 had been caught and none
+missed when this was written, at 7 h 36 min into the target; the last was
+still running, so the target's end and its total time are not recorded.
+The only failed step up to then was the top's sign-off run. The paragraph
+below is the record of `make signoff` at fc2a1ec.
 
 The project's own checks ran in `make signoff` at fc2a1ec, on that run's
 final netlists and databases: the scan shift of every chain at both levels,
