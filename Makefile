@@ -54,12 +54,15 @@ handoff:
 # against the top's 10 threads (output in build/signoff/dtf_tile.log); the
 # checks after the top's sign-off read both runs and start once both ended.
 SIGNOFF_TILE_JOBS ?= 4
+# The top's sign-off run starts once the top's flow has ended, by when the
+# tile's has ended too, so it takes twelve jobs.
+SIGNOFF_TOP_JOBS ?= 12
 # The netlist checks are single simulations and timing runs of up to
 # NETLIST_THREADS (4) threads each, run three at a time.
 NETLIST_JOBS ?= 3
 signoff_top_steps := \
   "$(MAKE) top-final top-handoff" \
-  "signoff run signoff/dtf_top.toml -j 8 --out build/signoff/dtf_top"
+  "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top"
 signoff_steps := \
   "$(MAKE) handoff" \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \

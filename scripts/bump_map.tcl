@@ -34,9 +34,11 @@ proc tile_at {x} {
 # RAILS
 # West of the tile row VDD and VSS alternate. Over the row VDD_TRIG and VSS
 # alternate in a checkerboard, and VDD takes the VSS site of every eighth
-# column for the band logic along the strip. Fed from the west end alone,
-# VDD dropped 1.7% at the far end of the bands, and with every fourth
-# column VSS lost too many sites (2.25% at tile 0).
+# column for the band logic along the strip, and the VSS site of the east
+# column, where the bands and the top's east logic end. Fed from the west
+# end alone, VDD dropped 1.7% at the far end of the bands; with every fourth
+# column VSS lost too many sites (2.25% at tile 0); with the last VDD site at
+# x 628.5 um, VDD dropped 2.02% at the east end (make signoff at 2acb382).
 set vdd_every 8
 set sites {}
 set column 0
@@ -48,7 +50,7 @@ foreach x $columns {
     } else {
       set over [expr {int(($x - $row_start) / $pitch)}]
       set rail [expr {$odd ? "VSS" : "VDD_TRIG"}]
-      if {$rail eq "VSS" && $over % $vdd_every == 1} { set rail VDD }
+      if {$rail eq "VSS" && ($over % $vdd_every == 1 || $x + $pitch >= $die_width)} { set rail VDD }
     }
     lappend sites [list [format "B%02d%s" $column [expr {$row ? "N" : "S"}]] $x $y $rail [tile_at $x]]
   }

@@ -130,6 +130,7 @@ sources.VDD = [
   ["M9", 128.540, 21.11], ["M9", 128.540, 27.11], ["M9", 128.540, 33.11],
   ["M9", 228.540, 71.11], ["M9", 228.540, 77.11], ["M9", 228.540, 83.11],
   ["M9", 628.540, 71.11], ["M9", 628.540, 77.11], ["M9", 628.540, 83.11],
+  ["M9", 928.540, 71.11], ["M9", 928.540, 77.11], ["M9", 928.540, 83.11],
 ]
 sources.VDD_TRIG = [
   ["M9", 168.540, 71.11], ["M9", 168.540, 77.11], ["M9", 168.540, 83.11],
@@ -166,5 +167,4 @@ sources.VSS = [
   ["M9", 773.540, 21.11], ["M9", 773.540, 27.11], ["M9", 773.540, 33.11],
   ["M9", 823.540, 71.11], ["M9", 823.540, 77.11], ["M9", 823.540, 83.11],
   ["M9", 873.540, 21.11], ["M9", 873.540, 27.11], ["M9", 873.540, 33.11],
-  ["M9", 923.540, 71.11], ["M9", 923.540, 77.11], ["M9", 923.540, 83.11],
 ]

@@ -157,19 +157,26 @@ top-eco: top-route
 # Delay buffers in front of the hold misses that the Vt swaps leave, and a
 # repeater in the band on each long net still over 300 ps of slew, with only
 # their nets and their neighbours' routed again (eco_hold.sh and
-# eco_hold.tcl), from 5_route_swap.odb into 5_route.odb. Each endpoint under
+# eco_hold.tcl), from 5_route_swap.odb into 5_route_hold.odb. Each endpoint under
 # TOP_HOLD_BUFFER_PS at FF or SS, in func or tiles_off, gets one BUFx2 for
 # each 10 ps it lacks where setup keeps 40 ps a buffer. The target lies above
 # zero because flat timing reads hold on the paths out of the tiles 6 to
 # 9 ps worse than the top with the tile's view (run dtf_top_views).
 TOP_HOLD_BUFFER_PS ?= 12
+# Pins whose nets are routed again from the first session on. The router
+# found no access point for these two scan inputs, beside new hold buffers,
+# in the first and second sessions of make signoff at 2acb382 (DRT-1231,
+# 32 and 41 minutes in); with both named the third routed clean. Named here,
+# the same database routes in one session. A pin that the database lacks
+# stops the stage (FLW-0979): clear the list when the flow before it changes.
+TOP_HOLD_REROUTE_PINS ?= u_capture.wptr\[0\]$$_SDFFE_PP0P_/SI u_top_regs.cap_trig\[16\]$$_SDFFE_PN0P_/SI
 top_eco_hold = cd $(ROOT) && ECO_SLOW_LIBS="$(call top_libs,WC,slow)" ECO_FAST_LIBS="$(call top_libs,BC,fast)" \
-  ECO_IN=$(TOP_RESULTS)/5_route_swap.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
+  ECO_IN=$(TOP_RESULTS)/5_route_swap.odb ECO_OUT=$(TOP_RESULTS)/5_route_hold.odb ECO_SDC=sdc/dtf_top/func.sdc TOP_SCAN_EN_FREE=1 \
   ECO_HOLD_MODES=sdc/dtf_top/tiles_off.sdc ECO_WORK=$(TOP_WORK) ECO_CORES=$(TOP_CORES) \
   ECO_SPEF=$(TOP_WORK)/eco.spef ECO_SETUP_PS=5 ECO_HOLD_BUFFER_PS=$(TOP_HOLD_BUFFER_PS) \
   ECO_HOLD_STEP_FAST_PS=10 ECO_HOLD_STEP_SLOW_PS=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_NEIGHBOUR_UM=1.0 \
   ECO_SLEW_PS=300 ECO_REPEATER_SPAN_UM=80 ECO_REPEATER=BUFx4f_ASAP7_75t_L \
-  ECO_DRC=$(TOP_WORK)/eco_hold_drc.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  ECO_DRC=$(TOP_WORK)/eco_hold_drc.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_HOLD_REROUTE_PINS='$(TOP_HOLD_REROUTE_PINS)' \
   FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
   PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl bash flow/dtf_top/eco_hold.sh
 
@@ -177,9 +184,37 @@ top-eco-hold: top-eco
 	$(call top_stage,hold,eco,$(TOP_FLOW_DIR)/eco_hold.sh $(TOP_FLOW_DIR)/eco_hold.tcl $(TOP_SDCS), \
 	  $(top_eco_hold))
 
+# PORT REGISTERS' CLOCK WINDOW
+# Clock buffers of a port register outside the window around the port
+# registers' mean arrival take another threshold voltage in place
+# (eco_clock.tcl), from 5_route_hold.odb into 5_route.odb: sessions that fix
+# at SS, TT and FF in turn, then sessions that check all three corners again.
+# The bound is the window less 10 ps, since the sign-off's extraction and the
+# flow's differ by a few picoseconds.
+TOP_CLOCK_ROUNDS := slow:1 typical:1 fast:1 slow:0 typical:0 fast:0
+top_eco_clock = cd $(ROOT) && rm -f $(TOP_WORK)/eco_clock.spef $(TOP_WORK)/eco_clock_swaps.txt $(TOP_WORK)/eco_clock.log && \
+  for round in $(TOP_CLOCK_ROUNDS); do \
+    corner=$${round%:*}; \
+    case $$corner in slow) libs="$(call top_libs,WC,slow)";; typical) libs="$(call top_libs,TC,typical)";; fast) libs="$(call top_libs,BC,fast)";; esac; \
+    ECO_CORNER=$$corner ECO_CLOCK_FIX=$$(echo $$round | cut -d: -f2) ECO_LIBS="$$libs" \
+    ECO_IN=$(TOP_RESULTS)/5_route_hold.odb ECO_SDC=sdc/dtf_top/func.sdc ECO_SPEF=$(TOP_WORK)/eco_clock.spef \
+    ECO_CLOCK_SWAPS=$(TOP_WORK)/eco_clock_swaps.txt ECO_CLOCK_WINDOW_PCT=5 ECO_CLOCK_WINDOW_MIN_PS=30 ECO_CLOCK_MARGIN_PS=10 \
+    ECO_CLOCK_MAX_SWAPS=12 ECO_SETUP_PS=5 ECO_HOLD_PS=$(TOP_HOLD_BUFFER_PS) \
+    PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+    openroad -threads $(TOP_CORES) -no_init -exit flow/dtf_top/eco_clock.tcl >> $(TOP_WORK)/eco_clock.log 2>&1 \
+      || { grep -E "ERROR|FLW-09" $(TOP_WORK)/eco_clock.log | tail -20; exit 1; }; \
+  done && grep -E "FLW-09(9[3579]|88)" $(TOP_WORK)/eco_clock.log && \
+  ECO_IN=$(TOP_RESULTS)/5_route_hold.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_SWAPS=$(TOP_WORK)/eco_clock_swaps.txt \
+    openroad -no_init -exit flow/common/eco_apply.tcl >> $(TOP_WORK)/eco_clock.log 2>&1
+
+.PHONY: top-eco-clock
+top-eco-clock: top-eco-hold
+	$(call top_stage,clock,hold,$(TOP_FLOW_DIR)/eco_clock.tcl $(ROOT)/flow/common/eco_apply.tcl $(TOP_SDCS), \
+	  $(top_eco_clock))
+
 # Final database, netlist, SPEF and the GDS with the tile's merged in
-top-final: top-eco-hold
-	$(call top_stage,final,hold,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
+top-final: top-eco-clock
+	$(call top_stage,final,clock,$(TOP_FLOW_DIR)/final.tcl $(TOP_VIEWS)/dtf_tile.gds, \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds)
 
 # HAND-OFF
@@ -204,4 +239,4 @@ top-handoff: top-final
 # The routed top with the tile's views and GDS. Mutants and coverage belong
 # to the bench and run with it.
 top-signoff: top-final
-	cd $(ROOT) && signoff run signoff/dtf_top.toml -j 8 --out $(ROOT)/build/signoff/dtf_top
+	cd $(ROOT) && signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(ROOT)/build/signoff/dtf_top
