@@ -94,13 +94,13 @@ x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
      - Sites
      - Where
    * - VDD
-     - 5
-     - three over the west region (x = 25, 75 and 125 um) and two over the tile row (x = 225 and 625 um)
+     - 6
+     - three over the west region (x = 25, 75 and 125 um) and three over the tile row (x = 225, 625 and 925 um)
    * - VDD_TRIG
      - 16
      - two over each tile, in a checkerboard with VSS
    * - VSS
-     - 17
+     - 16
      - three over the west region and the rest of the tile row
 
 The block's static drop was solved from these sites at the workload's power.
