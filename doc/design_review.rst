@@ -77,7 +77,10 @@ Plan review
        within 59 ps of it, so the insertion delay cancels. The integration
        notes publish the insertion delay.
      - routed timing of ``flush_req`` and ``cap_`` and the port-skew figure
-       at every corner (sign-off ``timing`` at the top)
+       at every corner (sign-off ``timing`` and ``clocks`` at the top; the
+       window is held on the routed database by ``flow/dtf_top/eco_clock.tcl``,
+       40.7 ps at SS against 58.8 in ``make signoff`` at 512b2a5, run
+       ``dtf_top_window``)
    * - R8
      - With two bump rows, a tile under a single VDD_TRIG column drops up to
        3.3%, over the top's 2.0% share.
@@ -86,7 +89,9 @@ Plan review
        VDD_TRIG and VSS in a checkerboard over the tiles, a strap under every
        bump, and the drop is estimated at placement.
      - IR estimate at placement per rail and tile
-       (``scripts/ir_estimate``), then sign-off ``ir`` at both levels
+       (``make top-ir``, ``scripts/ir_top.tcl``), then sign-off ``ir`` at both levels (top
+       VDD 1.58%, VDD_TRIG 0.74%, VSS 1.29% in ``make signoff`` at 512b2a5,
+       after a VDD site was added at the east end, run ``dtf_top_window``)
    * - R9
      - Square tiles with 10 um channels give an 8.5:1 outline.
      - minor

@@ -8,15 +8,13 @@ clock, time and test the block. The ports, registers and behaviour are in the
 Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
-The top is not signed off. Its latest run, ``make signoff`` from an empty
-build at commit 2acb382 (record ``dtf_top_eco``), ends in SIGNOFF FAIL:
-setup, hold, slew and clock slew are met at every corner and flat timing
-with the eight tile netlists is met, but one port register sees the clock
-62.8 ps after the port registers' mean at SS (window 58.8 ps) and the
-static drop on VDD reads 2.02% against 2.0% (``signoff/pending``). The
-clock and power figures below come from that run. The pin table and the
-figures marked ``dtf_top_signoff`` come from an earlier run and were not
-measured again.
+Both levels are signed off. ``make signoff`` from an empty build at commit
+512b2a5 (record ``dtf_top_window``) ends in SIGNOFF PASS on the tile and on
+the top in all three modes: setup, hold, slew, clock slew and the port
+registers' clock window are met at every corner, and the static drop is
+within 2.0% on each rail. The clock and power figures below come from that
+run. The pin table and the figures marked ``dtf_top_signoff`` come from an
+earlier run and were not measured again.
 The tap pins are fixed by the floorplan, but the west pins are placed by the
 flow and their order may differ in the current run. The tile inside it is signed off (run ``dtf_tile_signoff``).
 
@@ -105,8 +103,8 @@ x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
 
 The block's static drop was solved from these sites at the workload's power.
 At 1.25 times that power, the tile's and the top's drops together read 1.30%
-on VDD_TRIG, 2.53% on VDD and 1.72% on VSS, against 3% (``make ir-peak`` in
-``make signoff`` at 2acb382, derived in the implementation plan under Static
+on VDD_TRIG, 1.97% on VDD and 1.90% on VSS, against 3% (``make ir-peak`` in
+``make signoff`` at 512b2a5, derived in the implementation plan under Static
 drop). The VDD and VSS figures are estimates, because the SRAM power rests
 on its typical-only view and the 3 mW budget. The whole block drew 93.98 mW
 in that run at the typical corner, 75.2 mW of it on VDD_TRIG (eight tiles at
@@ -124,7 +122,7 @@ Clocks
   only by the ring node at the west end.
 - Scan shift runs both clocks at 100 MHz.
 
-.. list-table:: Mean clock arrival at the port registers (``make signoff`` at 2acb382)
+.. list-table:: Mean clock arrival at the port registers (``make signoff`` at 512b2a5)
    :header-rows: 1
 
    * - Clock
@@ -141,9 +139,10 @@ Clocks
      - 0.09 ns
 
 In that run every port register lies within the 58.8 ps window around the
-mean at TT and FF (the farthest 51.5 and 42.5 ps); at SS one does not:
-``u_control_pipe.position_rst_n[4]`` at 62.8 ps (54.1 ps at fc2a1ec), an
-open item of ``signoff/pending``.
+mean at every corner; the farthest, ``u_control_pipe.position_rst_n[4]``,
+is 40.7 ps from it at SS, 38.7 ps at TT and 35.4 ps at FF. The flow's last
+stage before the GDS holds the window on the routed database by Vt swaps of
+the clock buffers (``flow/dtf_top/eco_clock.tcl``).
 
 Inside the top, ``fab_clk`` runs from the west pin on a trunk to channel 3,
 where one balanced tree feeds the eight tiles' clock gates and another the

@@ -394,7 +394,7 @@ plane, drives random taps, and arms capture for 2,400 cycles, so one entry is
 written every cycle. Sign-off's power check simulates this run on the final
 netlist with extracted wires at the typical corner (0.70 V) in ``func``.
 
-.. list-table:: Power of the workload run's sustained window (``make signoff`` at fc2a1ec)
+.. list-table:: Power of the workload run's sustained window (``make signoff`` at 512b2a5; rails as ``make ir-peak`` splits them)
    :header-rows: 1
 
    * - Level and rail
@@ -402,17 +402,17 @@ netlist with extracted wires at the typical corner (0.70 V) in ``func``.
    * - tile, own run (activity of ``u_tile_0``)
      - 9.402
    * - top, VDD_TRIG (eight tiles at their own run's power)
-     - 75.21
-   * - top, VDD (own cells 7.73, SRAMs 2 x 5.44)
-     - 18.61
-   * - top, total
-     - 93.82
+     - 75.20
+   * - top, VDD (own cells 7.92, SRAMs 2 x 5.44)
+     - 18.80
+   * - top, total (sign-off ``power``)
+     - 93.98
 
 The SRAM power is an estimate. The kit gives ``fakeram_256x64`` a typical
 view only, whose clock and leakage power is 2.44 mW an SRAM in this run, and
 sign-off adds the 3 mW of the power budget to that, so each SRAM counts
 5.44 mW, more than the 3 mW budget alone. The SRAMs carry 10.88 of the
-18.61 mW on VDD.
+18.80 mW on VDD.
 
 Sign-off counts the activity from 42,457.9 to 45,280.1 ns of the run's
 46,502.9 ns, the sustained part that the bench marks, so the figures above
@@ -475,10 +475,10 @@ is 1.25 times the drop, since the grid is linear. ``make ir-peak``
 levels' drops on each rail, scales them and holds the sum to 3%. It fails on
 a missing file, a figure it cannot read, or power figures of different runs
 at the two levels (``make ir-peak-faults`` plants each of these). Both levels'
-figures are those of ``make signoff`` at fc2a1ec, and drops are percentages
+figures are those of ``make signoff`` at 512b2a5, and drops are percentages
 of the typical corner's 0.70 V.
 
-.. list-table:: Static drop at 1.25 times peak power (``make ir-peak`` in ``make signoff`` at fc2a1ec)
+.. list-table:: Static drop at 1.25 times peak power (``make ir-peak`` in ``make signoff`` at 512b2a5)
    :header-rows: 1
 
    * - Rail
@@ -497,22 +497,24 @@ of the typical corner's 0.70 V.
      - 2.30 times
    * - VDD, estimate
      - none
-     - 1.995
-     - 1.995
-     - 2.493
+     - 1.578
+     - 1.578
+     - 1.973
      - 3.0
-     - 1.20 times
+     - 1.52 times
    * - VSS, estimate
      - 0.233
-     - 1.139
-     - 1.372
-     - 1.715
+     - 1.289
+     - 1.522
+     - 1.902
      - 3.0
-     - 1.75 times
+     - 1.58 times
 
 The VDD and VSS figures rest on the SRAMs' view and budget, so they are
 estimates. VDD_TRIG carries no SRAM. Each level's share is within its own
-budget (tile 0.302% of 0.4%, top 1.995% of 2.0% on VDD, the closest). The
+budget (tile 0.302% of 0.4%, top 1.578% of 2.0% on VDD, the closest). Before
+the east VDD bump (``make signoff`` at 2acb382) the top's VDD drop was
+2.02%, over its share. The
 last column is how far the power at 1.25 times peak may still grow before a
 rail reaches 3%.
 

@@ -119,3 +119,58 @@ The same figures hold in ``tiles_off`` and ``shift``. The port register sits
 +10.3 ps as before, and the worst clock slew is unchanged. These are partial
 runs on a trial database and sign nothing off; the clean ``make signoff``
 at 512b2a5 follows.
+
+``make signoff`` at 512b2a5
+---------------------------
+
+One ``make signoff`` from a clean checkout of 512b2a5 with an empty
+``build/`` (a link to a new folder), started at 19:02:50 UTC on this
+machine's 15 cores at fixed thread counts (tile flow 8, top flow 10,
+sign-off runs 4 jobs beside the top's flow and 12 after it):
+
+- Tile flow to GDS and views by 21:17. The views equal those of 2acb382's
+  run byte for byte (``cmp``), as the tile's inputs did not change. The
+  tile's sign-off run, beside the top's flow, ended at 22:09 in
+  ``SIGNOFF PASS dtf_tile: 28 passed``.
+- Top flow: the Vt-swap ECO listed the same swaps as 2acb382's (``cmp`` of
+  ``eco_swaps.txt``). The hold stage routed in one session (22:25 to
+  23:01; 2acb382's took three, 13:37 to 15:36): the same 682 endpoints,
+  750 buffers (746 hold, 4 band repeaters), 2 named pins, 2,831 nets routed
+  again. ``top-eco-clock`` (23:01 to 23:05) made the same three swaps as the
+  trial, with the same figures. GDS by about 23:13.
+- The top's sign-off run (``-j 12``, about 23:14 to 23:47) ended in
+  ``SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults``.
+
+Excerpt of the top's report (``report.json`` items)::
+
+    slack setup/func/SS     0.008633 ns (at least 0), u_control_pipe.isolate_q[3]$_DFF_P_/QN to u_tile_4/scan_in[1]
+    slack hold/func/FF      0.010313 ns (at least 0), u_capture.entry_link_q[15]$_DFF_P_/QN to u_sram_b.u_macro/wd_in[47]
+    slack setup/tiles_off/SS 0.020853 ns (at least 0), u_ring_node.send_address_low[0]$_SDFFE_PN0P_/QN to u_ring_node.inj_data[6]$_SDFF_PN0_/D
+    clocks port_skew/func/SS/fab_clk 0.040686 ns (at most 0.0588), u_control_pipe.position_rst_n[4]$_DFF_P_/CLK at 0.9587, mean 0.918; 0 of 79 port registers over
+    clocks port_skew/func/TT/fab_clk 0.038651 ns (at most 0.0588), ... at 0.7375, mean 0.6989
+    clocks port_skew/func/FF/fab_clk 0.035444 ns (at most 0.0588), ... at 0.6028, mean 0.5673
+    clocks slew/func/TT 55.142 ps (at most 60), u_cond_pipe.stage1_q[16]$_SDFF_PN0_/CLK; 0 of 1806 pins over
+    ir drop/VDD_TRIG 0.74143 % (at most 2), 5.19 mV at u_tile_1 (302.238, 51.657)
+    ir drop/VDD 1.5784 % (at most 2), 11 mV at clkbuf_2_3_0_clock_zone_2_out (355.698, 49.95)
+    ir drop/VSS 1.2889 % (at most 2), 9.02 mV at u_tile_7 (908.766, 51.273)
+    power total 93.98 mW on the run test=workload, mode func, corner TT
+    goals die_area_um2 99951 (at most 1e+05)
+    routing opens 0 of 21285 signal nets open; rules 0 violations; shorts 0 shorts
+    mutants all 93.333 % (at least 85), 28 of 30 caught; control 95 % (at least 70), 19 of 20 caught
+    coverage lines 99.732 %, branches 99.671 %
+    figures: ... die_area_um2=99951 core_area_um2=98804 power_mw=93.979 period_ns=1.176 setup_slack_ns=0.008633 hold_slack_ns=0.010313 timed_endpoints=16101 exceptions=18 excepted_endpoints=496
+    SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+After the top's sign-off run, in the same target: the hand-off folder
+collected 25 of 25 files; ``make ir-peak`` passed and caught its four planted
+faults::
+
+    rail       top mW  tile %   top %   sum %  x1.25 %  limit %  headroom
+    VDD_TRIG    75.20   0.302   0.741   1.043    1.304      3.0     2.30x PASS
+    VDD         18.80       -   1.578   1.578    1.973      3.0     1.52x PASS estimate
+    VSS         94.00   0.233   1.289   1.522    1.902      3.0     1.58x PASS estimate
+
+and ``make check-floorplan`` with its planted faults passed (tile SLVT 0 of
+30,022 cells at placement, top 48 of 13,743; 9 top chains of 166 to 457
+flops). The netlist checks followed (below).

@@ -115,6 +115,15 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - the same figures as at fc2a1ec, 9.40 mW
+   * - ``make signoff`` at 512b2a5
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - views equal to 2acb382's, 9.40 mW
 
 Top (``dtf_top``)
 -----------------
@@ -235,3 +244,14 @@ Top (``dtf_top``)
      - 0 at global route
      - 0 router violations, sign-off routing and DRC pass
      - 959 x 104 um die, 93.98 mW
+   * - ``dtf_top_window``, ``make signoff`` at 512b2a5
+     - 3790c55, tile views of the same run
+     - the whole flow from an empty ``build/``: hold stage in one session
+       (750 buffers), clock-window stage (3 Vt swaps), east VDD bump,
+       SIGNOFF PASS in all three modes
+     - +8.6
+     - 0
+     - +10.3
+     - 0 at global route
+     - 0 router violations, sign-off routing and DRC pass
+     - 959 x 104 um die, 93.98 mW, VDD drop 1.58%
