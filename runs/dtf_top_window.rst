@@ -174,3 +174,22 @@ faults::
 and ``make check-floorplan`` with its planted faults passed (tile SLVT 0 of
 30,022 cells at placement, top 48 of 13,743; 9 top chains of 166 to 457
 flops). The netlist checks followed (below).
+
+Netlist checks of the same target (``make -k -j 3 netlist-checks``, from
+about 23:55)::
+
+    PASS setup_slow: WNS 0.021 ns, TNS 0.000 ns
+    PASS hold_slow: WNS 0.023 ns, TNS 0.000 ns
+    PASS annotation_slow: 0 nets without parasitics
+    PASS setup_fast: WNS 0.332 ns, TNS 0.000 ns
+    PASS hold_fast: WNS 0.005 ns, TNS 0.000 ns
+    PASS annotation_fast: 0 nets without parasitics
+    PASS scan_shift: 0 failed          (tile: 8 chains of 517 flops; top: 9 chains)
+    PASS xprop: 0 failed
+    PASS bist: 0 failed
+    PASS power_down: 0 failed
+
+Flat timing (the top's final netlist with all eight tile netlists and their
+SPEF, one corner a session) gains 7 ps of setup at SS over 2acb382's
+(+14 ps), on the paths into zone 4's registers, whose clock the window
+stage made earlier; hold is unchanged.

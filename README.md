@@ -37,7 +37,7 @@ No release has been made yet.
 | Top clock slew at TT | 60 ps | 55.1 ps at worst (sign-off `clocks`) | `make signoff` at 512b2a5 |
 | Tile inputs' transition at the top | 80 ps, the tile view's limit | met at every pin | `make signoff` at fc2a1ec |
 | Port registers against the mean arrival | within 58.8 ps | 40.7 ps at SS, 38.7 ps at TT, 35.4 ps at FF, on `u_control_pipe.position_rst_n[4]`, after the clock-window stage's 3 Vt swaps (62.8 ps at SS at 2acb382) | top sign-off `clocks` in `make signoff` at 512b2a5 |
-| Flat timing, top with eight tile netlists and SPEF | met | setup +14 ps at SS and +332 ps at FF; hold +23 ps at SS and +5 ps at FF; 273,132 instances | `make flat-timing` in `make signoff` at 2acb382 |
+| Flat timing, top with eight tile netlists and SPEF | met | setup +21 ps at SS and +332 ps at FF; hold +23 ps at SS and +5 ps at FF | `make flat-timing` in `make signoff` at 512b2a5 |
 | Top placed setup at SS | within 59 ps | +94.7 ps (-1,235.7 ps before the control pipeline) | `runs/dtf_top_pipe.rst`, `runs/dtf_top_place.rst` |
 | Product terms | 12 to 24, nearest 26,000 cells | 12 (27,630 cells less buffers) | `doc/plan.rst` |
 | Tile utilization | 54% | 54.0% placed, 56.6% final | `runs/dtf_tile_signoff.rst` |
@@ -53,10 +53,10 @@ No release has been made yet.
 | Flush latency | 7 cycles local, 11 far-end | 7 and 11 | bench `+test=latency` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 19, tile 30 and 19 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | top 99.7% and 99.7%, tile 100% | sign-off `coverage` |
-| Scan shift on the final netlists | every chain flushes | pass at both levels | `make scan-shift` |
-| Four-state simulation of the final top | control outputs known after reset | pass | `make xprop` |
-| Power-down simulation | every top output known, clamps closed, ring bypassed, full signature load | pass on the final netlists | `make power-down` |
-| Memory BIST on the final netlist | March C- passes, a stuck cell fails it | pass, and the stuck cell sets FAIL_A and FAIL_B | `make bist-netlist`, `make bist-netlist-faults` |
+| Scan shift on the final netlists | every chain flushes | pass at both levels | `make scan-shift` in `make signoff` at 512b2a5 |
+| Four-state simulation of the final top | control outputs known after reset | pass | `make xprop` in `make signoff` at 512b2a5 |
+| Power-down simulation | every top output known, clamps closed, ring bypassed, full signature load | pass on the final netlists | `make power-down` in `make signoff` at 512b2a5 |
+| Memory BIST on the final netlist | March C- passes, a stuck cell fails it | pass, and the stuck cell sets FAIL_A and FAIL_B | `make bist-netlist`, `make bist-netlist-faults` in `make signoff` at 512b2a5 |
 
 The top's clock reaches its port registers 0.92 ns after the clock pin at
 SS on average (0.70 ns at TT, 0.57 ns at FF; `make signoff` at 512b2a5). The tile's mean arrival is 246
@@ -115,8 +115,12 @@ it), from 19:02 UTC (record `runs/dtf_top_window.rst`):
 - After both: the hand-off folder collected 25 of 25 files, `make ir-peak`
   passed (1.30%, 1.97% and 1.90% at 1.25 times peak) and caught its four
   planted faults, and the floorplan checks and their planted faults passed.
-  The netlist checks and their planted faults were still running when this
-  was written; the scan shift of every chain at both levels had passed.
+  The netlist checks on the final netlists passed: flat timing with all
+  eight tile netlists and their SPEF met setup (+21 ps at SS, +332 ps at
+  FF) and hold (+23 ps at SS, +5 ps at FF); the scan shift of every chain
+  at both levels, the four-state simulation of the top, the power-down
+  simulation and March C- on both SRAMs passed. Their planted faults were
+  still running when this was written.
 
 The two items open at 2acb382 were closed at their causes: nothing on the
 routed database held the port registers to the window, and the bump map
