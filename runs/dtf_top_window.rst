@@ -190,6 +190,10 @@ about 23:55)::
     PASS power_down: 0 failed
 
 Flat timing (the top's final netlist with all eight tile netlists and their
-SPEF, one corner a session) gains 7 ps of setup at SS over 2acb382's
-(+14 ps), on the paths into zone 4's registers, whose clock the window
-stage made earlier; hold is unchanged.
+SPEF, one corner a session) gains 6.4 ps of setup at SS over 2acb382's. Its
+worst path there was ``u_control_pipe.isolate_q[4]`` into
+``u_tile_3/u_hub_port.hub_in[2]`` (+14.5 ps), launched from zone 4, whose
+clock the window stage made earlier; now the worst is
+``u_ring_node.send_address_low[0]`` to ``u_ring_node.inj_data[6]``
+(+20.9 ps, in ``ring_clk``'s domain, as in the top's own report). Hold is
+unchanged.
