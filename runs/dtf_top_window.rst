@@ -195,5 +195,5 @@ worst path there was ``u_control_pipe.isolate_q[4]`` into
 ``u_tile_3/u_hub_port.hub_in[2]`` (+14.5 ps), launched from zone 4, whose
 clock the window stage made earlier; now the worst is
 ``u_ring_node.send_address_low[0]`` to ``u_ring_node.inj_data[6]``
-(+20.9 ps, in ``ring_clk``'s domain, as in the top's own report). Hold is
+(+20.9 ps, a ``fab_clk`` path inside the ring node, the worst of ``tiles_off`` in the top's own report too). Hold is
 unchanged.
