@@ -197,3 +197,10 @@ clock the window stage made earlier; now the worst is
 ``u_ring_node.send_address_low[0]`` to ``u_ring_node.inj_data[6]``
 (+20.9 ps, a ``fab_clk`` path inside the ring node, the worst of ``tiles_off`` in the top's own report too). Hold is
 unchanged.
+
+``make -k -j 3 netlist-faults`` then caught all 14 planted faults (four-state
+``flush_req`` open, two BIST faults, a tile scan enable tied low, a broken
+top chain, a missing tile, flat timing at 300 ps, with a tile missing and
+with a view missing, and five power-down faults). The target ended at
+00:31:37 UTC, 328 min 47 s after it started, with ``0 sign-off steps
+failed`` and exit status 0.

@@ -78,7 +78,7 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make handoff` | both levels' databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest |
 | `make netlist-checks`, `make netlist-faults` | scan shift, four-state, power-down and memory BIST simulations and flat timing on the final netlists, and each check's planted faults |
 | `make ir-peak` | both levels' static drop added per rail and held to 3% at 1.25 times the sustained workload's power |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 353 minutes on this machine's 15 cores |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 329 minutes on this machine's 15 cores at 512b2a5 |
 
 ## Documents
 
@@ -119,8 +119,9 @@ it), from 19:02 UTC (record `runs/dtf_top_window.rst`):
   eight tile netlists and their SPEF met setup (+21 ps at SS, +332 ps at
   FF) and hold (+23 ps at SS, +5 ps at FF); the scan shift of every chain
   at both levels, the four-state simulation of the top, the power-down
-  simulation and March C- on both SRAMs passed. Their planted faults were
-  still running when this was written.
+  simulation and March C- on both SRAMs passed, and all 14 of their planted
+  faults were caught. The target ended at 00:31 UTC after 329 minutes with
+  0 failed steps.
 
 The two items open at 2acb382 were closed at their causes: nothing on the
 routed database held the port registers to the window, and the bump map
@@ -144,8 +145,7 @@ four entries full while the reader can read, which the ring's frame rates
 never allow; and the tile's ring stop taking every idle word as valid,
 which the top ignores between frames.
 
-The paragraphs below are the record of the netlist checks in earlier
-runs; those of 512b2a5 follow when its target ends.
+The paragraphs below are the record of the netlist checks in earlier runs.
 
 In `make signoff` at 2acb382, after the top's sign-off run, the hand-off
 folder collected all 25 files, `make ir-peak` passed and caught its four
