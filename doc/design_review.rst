@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading the requirements and the
 plan alone and working concrete cases through it. Each fault below was shown
 by a failing case. The table keeps the case, its severity, the fix now in the
-specification (``interface.rst``) and the test or run that covers it. Bench
+Interface specification and the test or run that covers it. Bench
 runs are named by their plusargs (``test=NAME``) and live in ``tb/``.
 
 Plan review
@@ -27,14 +27,15 @@ Plan review
      - serious
      - While ``scan_mode`` is 1 the clamps are open and ``trig_pwr_req`` is
        held at 1. Scan needs VDD_TRIG on.
-     - scan shift simulation of the final netlists (``scripts/scan_shift``),
+     - scan shift simulation of the final netlists (``make scan-shift``),
        with both values shifted through the isolation and request registers
    * - R2
      - Switching a ring bypass select while words are inside a tile position
        drops or repeats the words of a frame.
      - serious
-     - The ring node quiesces (no new frame, arrivals answered not accepted)
-       and waits 32 cycles before any bypass change.
+     - The ring node quiesces (no new frame, arrivals answered not
+       accepted), and the bypass moves only after no word has entered the
+       internal ring for 32 cycles (33 cycles of quiesce on a quiet ring).
      - bench run ``test=power``: power-down and power-up under back-to-back
        frames to the top and to other tiles, every answer checked
    * - R3
@@ -79,8 +80,8 @@ Plan review
      - routed timing of ``flush_req`` and ``cap_`` and the port-skew figure
        at every corner (sign-off ``timing`` and ``clocks`` at the top; the
        window is held on the routed database by ``flow/dtf_top/eco_clock.tcl``,
-       40.7 ps at SS against 58.8 in ``make signoff`` at 512b2a5, run
-       ``dtf_top_window``)
+       40.7 ps at SS against 58.8 in ``make signoff`` at 9cbeec0, record
+       ``dtf_release``)
    * - R8
      - With two bump rows, a tile under a single VDD_TRIG column drops up to
        3.3%, over the top's 2.0% share.
@@ -89,15 +90,17 @@ Plan review
        VDD_TRIG and VSS in a checkerboard over the tiles, a strap under every
        bump, and the drop is estimated at placement.
      - IR estimate at placement per rail and tile
-       (``make top-ir``, ``scripts/ir_top.tcl``), then sign-off ``ir`` at both levels (top
-       VDD 1.58%, VDD_TRIG 0.74%, VSS 1.29% in ``make signoff`` at 512b2a5,
-       after a VDD site was added at the east end, run ``dtf_top_window``)
+       (``make top-ir``, ``scripts/ir_top.tcl``), then sign-off ``ir`` at
+       both levels (top VDD_TRIG 0.74%, and VDD 1.58% and VSS 1.29% as
+       estimates, in ``make signoff`` at 9cbeec0, after a VDD site was added
+       at the east end in commit 512b2a5, record ``dtf_top_window``)
    * - R9
      - Square tiles with 10 um channels give an 8.5:1 outline.
      - minor
      - The west region is sized for the top's logic and the VDD bumps of the
        SRAMs and west-end logic, aiming at 9:1 to 10:1.
-     - floorplan check in CI (aspect ratio and channel widths)
+     - ``make check-floorplan-top`` in ``make signoff`` (aspect ratio 9.20:1,
+       seven channels of 9.83 um); CI places and checks the tile only
    * - R10
      - Configuration registers behind clock gates get no edge during a
        synchronous reset, so they are X after power-up.
@@ -105,7 +108,7 @@ Plan review
      - Configuration registers reset to disarmed, and their clock gates are
        enabled while reset is asserted.
      - four-state power-down simulation of the final netlist
-       (``scripts/power_down_sim``)
+       (``make power-down``)
 
 Second review
 -------------
@@ -189,8 +192,8 @@ Later changes
      - The controls and the reset pass one register stage per tile
        position (``dtf_control_pipe``). Every control takes the same path,
        so each position sees the power steps in order, and the sequencer
-       waits 8 cycles for the spread before ending the quiesce and before
-       dropping ``trig_pwr_req``. A power fault closes the clamps of tile t
+       waits 9 cycles, one more than the spread, after opening the clamps
+       and after stopping the tile clocks. A power fault closes the clamps of tile t
        t+1 cycles after the sequencer does.
      - top placement timing (``runs/dtf_top_place.rst``), bench runs
        ``test=power`` and ``test=resets``

@@ -9,14 +9,12 @@ Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
 Both levels are signed off. ``make signoff`` from an empty build at commit
-512b2a5 (record ``dtf_top_window``) ends in SIGNOFF PASS on the tile and on
-the top in all three modes: setup, hold, slew, clock slew and the port
-registers' clock window are met at every corner, and the static drop is
-within 2.0% on each rail. The clock and power figures below come from that
-run. The pin table and the figures marked ``dtf_top_signoff`` come from an
-earlier run and were not measured again.
-The tap pins are fixed by the floorplan, but the west pins are placed by the
-flow and their order may differ in the current run. The tile inside it is signed off (run ``dtf_tile_signoff``).
+9cbeec0, the run of release 1.0 (record ``dtf_release``), ends in SIGNOFF
+PASS on the tile and on the top in all three modes. Setup, hold, slew and
+the port registers' clock window are met at every corner, clock slew at the
+typical corner (55.1 ps against 60 ps), and the static drop is within 2.0%
+on each rail. The figures below come from that run unless they name
+another.
 
 Placement and pins
 ------------------
@@ -25,13 +23,13 @@ The block is placed in R0 with its north edge against the core complex.
 Signals route up to M7 inside the block, and M8 and M9 carry its power mesh
 under the bumps. Every signal pin lies on the die edge.
 
-.. list-table:: Pins of the routed top (run ``dtf_top_signoff``)
+.. list-table:: Pins of the routed top (``make signoff`` at 9cbeec0)
    :header-rows: 1
 
    * - Ports
      - Edge
      - Layer
-     - Position
+     - Position (pin centres)
    * - ``core_tap[511:0]``
      - north
      - M5
@@ -43,33 +41,38 @@ under the bumps. Every signal pin lies on the die edge.
    * - ``cap_data[63:0]``
      - west
      - M4
-     - y = 37.7 to 57.8 um
+     - y = 40.3 to 58.9 um
    * - ``scan_mode``, ``scan_out[8:0]``
      - west
      - M4
-     - y = 51.6 to 52.6 um
+     - y = 51.6 to 52.5 um
    * - ``cap_valid``, ``cap_ready``, ``cap_last``
      - west
      - M4
-     - y = 71.8 to 72.1 um
-   * - ``ring_tx_data[7:0]``, ``fab_rst_n``, ``trig_pwr_good``, ``ring_tx_frame``
+     - y = 70.1 to 70.3 um
+   * - ``trig_pwr_good``, ``ring_tx_data[7:0]``, ``trig_pwr_req``, ``fab_rst_n``
      - west
      - M4
-     - y = 73.1 to 82.0 um
-   * - ``ring_rst_n``, ``trig_pwr_req``, ``ring_rx_frame``, ``ring_rx_data[7:0]``
+     - y = 73.4 to 87.1 um
+   * - ``ring_tx_frame``, ``ring_rst_n``, ``ring_rx_frame``
      - west
      - M4
-     - y = 83.7 to 90.3 um
-   * - ``ring_clk``, ``flush_req``, ``scan_en``, ``fab_clk``
+     - y = 88.5 to 89.1 um
+   * - ``ring_rx_data[7:0]``
      - west
      - M4
-     - y = 100.2 to 103.1 um
+     - y = 96.5 to 101.7 um
+   * - ``ring_clk``, ``scan_en``, ``fab_clk``, ``flush_req``
+     - west
+     - M4
+     - y = 102.8 to 103.1 um
    * - ``scan_in[8:0]``
      - west
      - M4
-     - spread from y = 29.2 to 103.2 um
+     - spread from y = 46.8 to 103.2 um
 
-The exact pin boxes are in the block's LEF. Inside, the tile (``dtf_tile``,
+The flow places the west pins, so their order can change from run to run,
+and the taps are fixed by the floorplan. The exact pin boxes are in the block's LEF. Inside, the tile (``dtf_tile``,
 91.26 um square) is placed eight times in one row at y = 6.48 um with a
 pitch of 101.088 um.
 
@@ -104,11 +107,12 @@ x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
 The block's static drop was solved from these sites at the workload's power.
 At 1.25 times that power, the tile's and the top's drops together read 1.30%
 on VDD_TRIG, 1.97% on VDD and 1.90% on VSS, against 3% (``make ir-peak`` in
-``make signoff`` at 512b2a5, derived in the implementation plan under Static
+``make signoff`` at 9cbeec0, derived in the implementation plan under Static
 drop). The VDD and VSS figures are estimates, because the SRAM power rests
-on its typical-only view and the 3 mW budget. The whole block drew 93.98 mW
-in that run at the typical corner, 75.2 mW of it on VDD_TRIG (eight tiles at
-9.40 mW).
+on its typical-only view and the 3 mW budget. The whole block drew an
+estimated 93.98 mW in that run at the typical corner: 75.2 mW on VDD_TRIG
+(eight tiles at 9.40 mW) and 18.8 mW on VDD, of which the two SRAMs count
+10.88 mW.
 
 Clocks
 ------
@@ -122,7 +126,7 @@ Clocks
   only by the ring node at the west end.
 - Scan shift runs both clocks at 100 MHz.
 
-.. list-table:: Mean clock arrival at the port registers (``make signoff`` at 512b2a5)
+.. list-table:: Mean clock arrival at the port registers (``make signoff`` at 9cbeec0)
    :header-rows: 1
 
    * - Clock
@@ -148,8 +152,8 @@ Inside the top, ``fab_clk`` runs from the west pin on a trunk to channel 3,
 where one balanced tree feeds the eight tiles' clock gates and another the
 top's registers. Each tile's clock pin is fed from its clock gate in the
 channel west of it. The tile's own tree adds 0.25 ns at SS, 0.18 ns at TT
-and 0.14 ns at FF (run ``dtf_tile_signoff``), which the top's tree already
-counts.
+and 0.14 ns at FF (the tile's sign-off ``clocks`` in ``make signoff`` at
+9cbeec0), which the top's tree already counts.
 
 Port budgets
 ------------
@@ -242,7 +246,10 @@ given in the Interface specification (Power states).
      - stops taking ring frames and waits until the internal ring is idle
      -
    * - 6
-     - opens the clamps, takes the tiles into the ring and sets ``PWR_STATUS.ON``
+     - opens the clamps and takes the tiles into the ring
+     -
+   * - 7
+     - ends the quiesce and sets ``PWR_STATUS.ON``
      -
 
 .. list-table:: Power-down, on ``PWR_CTRL.ON`` written 0
@@ -268,11 +275,13 @@ The regulator must keep VDD_TRIG on while ``trig_pwr_req`` is 1. A fall of
 ``trig_pwr_good`` while the tiles are up or coming up is taken as a power
 fault. The clamps close and the power-down steps follow, with
 ``PWR_STATUS.FAULT`` set. The fall takes two or three ``fab_clk`` cycles
-through the synchronizer, and the clamp of tile 7 closes in the tenth cycle
-after that, so up to 13 cycles (15.3 ns) after the fall at the pin. If
-VDD_TRIG leaves its range sooner, tile outputs can be unknown for those
-cycles and ``flush_req`` can rise falsely. The regulator should therefore
-lower ``trig_pwr_good`` at least 13 cycles before the rail drops.
+through the synchronizer. The sequencer then closes the clamps, and those
+of tile t close t+1 cycles later (Interface specification, Power states).
+The power-down simulation holds the rail for 13 cycles after the fall at
+the pin, which covers tile 7. If VDD_TRIG leaves its range sooner, tile
+outputs can be unknown for those cycles and ``flush_req`` can rise falsely.
+The regulator must therefore lower ``trig_pwr_good`` at least 13 cycles
+(15.3 ns) before the rail drops.
 
 Scan
 ----
@@ -291,9 +300,9 @@ Scan
 - Memory BIST (March C- over both SRAMs) is started and read through the ring
   (``BIST_CTRL``, ``BIST_STATUS``).
 
-The chain lengths were counted on the final top and tile databases of runs
-``dtf_top_signoff`` and ``dtf_tile_signoff``, and ``make scan-shift`` shifted
-every chain of the final netlists.
+The chain lengths are those that ``make scan-shift`` shifted through the
+final netlists in ``make signoff`` at 9cbeec0: 4,305 flops on chains 0 to 6,
+4,302 on chain 7 and 457 on chain 8.
 
 Chip ring
 ---------
@@ -322,9 +331,9 @@ any.
 
 What was checked:
 
-- OpenROAD (26Q2) ``read_upf`` was tried on the routed top
-  (``6_final.odb`` of run ``dtf_top_signoff``) in a session that wrote no
-  database. It stops at the first line, because it sources the file as Tcl
+- OpenROAD (26Q2) ``read_upf`` was tried on the routed top (``6_final.odb``
+  of ``make signoff`` at 9cbeec0, record ``dtf_release``) in a session that
+  wrote no database. It stops at the first line, because it sources the file as Tcl
   and knows only a subset of UPF. Command by command, it took
   ``create_power_domain PD_TRIG`` and ``set_level_shifter``, and refused
   ``upf_version``, ``-include_scope``, the supply ports, nets and states,
@@ -333,9 +342,10 @@ What was checked:
   strategy on an unknown domain (warning UPF-0012 only), an isolation signal
   that names no net and a domain of instances that do not exist. So it
   checks the syntax of its subset and none of the names.
-- The names were checked by hand. ``u_tile_0`` to ``u_tile_7``, their output
-  ports and ``scan_mode`` exist in the RTL and in the final netlist, and
-  ``scan_out_gate_0`` to ``scan_out_gate_7`` in the final netlist.
+- The names were looked up with ``grep`` in the final netlist of
+  ``make signoff`` at 9cbeec0 (record ``dtf_release``): ``u_tile_0`` to
+  ``u_tile_7`` as ``dtf_tile`` instances, ``scan_out_gate_0`` to
+  ``scan_out_gate_7`` and the ``scan_mode`` input each once.
   ``position_isolate[t]`` is a net of the RTL. In the final netlist the
   clamp enable is a buffered OR of ``scan_mode`` and the inverted
   ``u_control_pipe.isolate_q[t]``, under names that synthesis chose, so a
@@ -378,10 +388,10 @@ each file.
    * - ``dtf_top.upf``
      - power intent
 
-The collection was run alone on the existing views of runs
-``dtf_tile_signoff`` and ``dtf_top_signoff`` (``make handoff MAKE=true``,
-which skips both levels' builds), and failed as it should with one view
-removed and one emptied. The SRAM timing rests on the kit's typical-only
+``make signoff`` at 9cbeec0 collected all 25 files. Run alone on a copy of
+the top's views with ``dtf_top_fast.lib`` removed and ``dtf_top.spef``
+emptied (``make handoff MAKE=true``, which skips both levels' builds), the
+collection named both and failed (record ``dtf_release``). The SRAM timing rests on the kit's typical-only
 view, so figures on SRAM paths are estimates.
 
 The Liberty views are OpenSTA timing models (``write_timing_model``), one

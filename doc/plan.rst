@@ -14,8 +14,10 @@ Processor Design Bugs with Programmable Hardware" (sections 3.2 and 3.4).
 What is seen at the ports and registers is specified in the Interface
 specification and the Ring register map. This note gives the sizes,
 floorplan, clocking, power and test structure, and how each was derived.
-Figures name the run that produced them, and each run has a record of the
-same name under ``runs/``.
+Figures name the run that produced them, and the runs table
+(``runs/runs.rst``) gives each run's record. A ``make signoff`` run is named
+by its commit. The current figures are those of ``make signoff`` at 9cbeec0,
+the run of release 1.0 (record ``dtf_release``).
 
 Levels
 ------
@@ -127,83 +129,73 @@ The product-term count was set from the flow's first synthesis of the tile
 The planned 26,000 cells a tile are met most nearly by 12 terms, the low end
 of the accepted 12 to 24, so ``PTERMS`` is 12 (``dtf_pkg``).
 
-.. list-table:: Tile synthesis by product terms (``make tile-synth``, RTL of commit 7acd3cd)
+.. list-table:: Tile synthesis by product terms (run ``dtf_tile_synth``, commit b345b1d)
    :header-rows: 1
 
    * - ``PTERMS``
      - cells
-     - buffers and ties
-     - cells less buffers
      - registers
      - cell area (um2)
    * - 12
      - 31,560
-     - 3,930
-     - 27,630
      - 4,136
-     - 4,020
+     - 4,023
    * - 16
      - 32,856
-     - 4,138
-     - 28,718
      - 4,552
      - 4,280
-   * - 22
-     - 35,583
-     - 4,337
-     - 31,246
-     - 5,176
-     - 4,720
+   * - 24
+     - 36,426
+     - 5,384
+     - 4,863
+
+Less buffers and ties, the 12-term tile has 27,630 cells (sign-off ``size``
+in ``make signoff`` at 9cbeec0).
 
 The crossbar, delay lines and hub selects do not change with ``PTERMS`` and
 take about two thirds of the tile. Writing the wide selects as two-level
 one-hot selects took the tile from 41,263 to 32,856 cells at 16 terms
-(run ``dtf_tile_first``).
+(runs ``dtf_tile_first`` and ``dtf_tile_synth``).
 
 Measured sizes
 ~~~~~~~~~~~~~~
 
 Cells are counted less buffers and ties, as the sign-off size check counts
-them, on the synthesized netlists that the sign-off runs judged.
+them, on the synthesized netlists of ``make signoff`` at 9cbeec0.
 
-.. list-table:: Sizes against the first estimates
+.. list-table:: Sizes against the first estimates (``make signoff`` at 9cbeec0)
    :header-rows: 1
 
    * - Figure
      - First estimate
      - Measured
-     - Run
    * - tile cells, 12 terms
      - 26,000
      - 27,630 (31,560 with buffers and ties)
-     - ``dtf_tile_signoff``
    * - tile registers
      - about 4,600
      - 4,136
-     - ``dtf_tile_signoff``
    * - tile cell area
      - 3,400 um2
-     - 4,020 um2 synthesized (table above), 4,462 um2 routed
-     - ``dtf_tile_signoff`` (routed)
+     - 4,023 um2 synthesized (run ``dtf_tile_synth``), 4,462 um2 routed
    * - top's own cells
      - 15,000
      - 8,909 (9,866 with buffers and ties)
-     - ``dtf_top_signoff``
    * - top's own registers
      - not estimated
      - 1,806
-     - ``dtf_top_signoff``
    * - both levels
      - about 223,000
      - 229,949 (eight tiles and the top's own)
-     - ``dtf_top_signoff``
 
 The tile lies 6% above its estimate at the smallest accepted term count, and
 the top's own logic 41% below. The RTL holds every unit of both levels, so
 the planned sizes are corrected to the measured ones rather than the logic
-changed: 27,600 cells a tile and 9,000 of the top's own. The top's placed
-database holds 22,035 cells, because hold repair on the tap inputs added
-8,347 buffers after the tree.
+changed: 27,600 cells a tile and 9,000 of the top's own. The routed top holds
+18,978 standard cells, about twice its synthesized count, because hold
+repair on the tap inputs and the port paths adds about 4,700 buffers
+(3,632 after the tree, 286 after global routing and 746 in the hold stage,
+records ``dtf_top_eco`` and ``dtf_release``).
 
 Floorplan
 ---------
@@ -278,45 +270,39 @@ the west edge.
 Measured targets
 ~~~~~~~~~~~~~~~~
 
-``scripts/check_floorplan.tcl`` measured these on the final databases of
-the sign-off runs (``make check-floorplan-tile`` and
-``make check-floorplan-top`` with ``TILE_CHECK_ODB`` and ``TOP_CHECK_ODB``
-set to each level's ``6_final.odb``, both with stitched scan). The top's
-database is the one that ``dtf_top_signoff`` judged (the same content hash).
-Every figure passed its target.
+``make signoff`` runs ``scripts/check_floorplan.tcl`` on each level's placed
+database with stitched scan (``make check-floorplan``). The routed figures
+are sign-off's, and the SLVT counts are taken from the final netlists of the
+hand-off folder. All come from ``make signoff`` at 9cbeec0, and every figure
+passed its target.
 
-.. list-table:: Floorplan targets on the final databases
+.. list-table:: Floorplan targets (``make signoff`` at 9cbeec0)
    :header-rows: 1
 
    * - Target
      - Plan
      - Measured
-     - Run
    * - tile utilization
      - 54% at RTL freeze
-     - 54.0% placed (4,285 um2 in 7,939 um2), 56.6% final (4,496 um2)
-     - ``dtf_tile_signoff``
+     - 54.0% placed (4,285 um2 in 7,939 um2), 56.6% routed (sign-off
+       ``utilisation_pct``)
    * - channels between tiles
      - at most 10 um
      - seven of 9.83 um
-     - ``dtf_top_signoff``
    * - aspect ratio
      - 9:1 to 10:1
      - 959.04 x 104.22 um, 9.20:1
-     - ``dtf_top_signoff``
    * - SLVT share, tile
      - at most 25%
-     - 175 of 31,768 cells (0.55%)
-     - ``dtf_tile_signoff``
+     - 0 of 30,022 cells placed, 175 of 31,768 final (0.55%)
    * - SLVT share, top's own cells
      - at most 25%
-     - 56 of 22,035 cells (0.25%)
-     - ``dtf_top_signoff``
+     - 48 of 13,743 cells placed, 129 of 18,978 final (0.68%)
 
-Utilization counts cells and taps over the core, without fill. The final
-tile reads above 54% because the clock tree, 875 hold buffers and repair
-after placement add cells. SLVT comes only from repair and the slew ECO,
-since synthesis maps to RVT and LVT alone.
+Utilization counts cells and taps over the core, without fill. The routed
+tile reads above 54% because the clock tree, hold buffers and repair after
+placement add cells. SLVT comes only from repair, clock balancing and the
+routed Vt-swap stages, since synthesis maps to RVT and LVT alone.
 
 Latency
 -------
@@ -332,15 +318,25 @@ Clocking
 band to channel 3, near the middle of the strip. There it splits into two
 balanced binary trees over the eight tile positions: one in the north band to
 the tiles' clock gates (``gen_position[t].u_clock_gate``), one in the south
-band to a root for the registers of each stretch of the strip and of the west
-end. The register tree starts with a common delay, so that the top's registers
-see the clock when the tiles' registers do behind the insertion delay of the
-tile view, west-end port registers included. Paths between the top's
-registers then share the trunk and that delay, and every tile clock pin has
-the same path at every corner (``runs/dtf_top_trees.rst``). Port budgets count from the mean clock arrival at the
-registers, and port registers must lie within 5% of the period (59 ps) of
-that mean, so the insertion delay does not eat the port budgets. The
-routed top's insertion delay is given in the integration notes. ``ring_clk`` is local to the ring node at the west end.
+band to a root for the registers of each zone of the strip (the west end and
+each tile position). Each zone's root has a pad of delay buffers, so that
+the top's registers see the clock when the tiles' registers do behind the
+insertion delay of the tile view, west-end port registers included. Paths
+between the top's registers then share the trunk and that delay. Every tile
+clock pin has the same path when the tree is built
+(``runs/dtf_top_trees.rst``). The routed Vt-swap stage may then make
+tile-tree cells faster for hold on the tap inputs.
+
+Port budgets count from the mean clock arrival at the port registers, which
+must lie within 5% of the period (59 ps) of that mean, so the insertion
+delay does not eat the port budgets. The zone pads are sized on placement
+parasitics, so after routing the stage ``top-eco-clock`` gives the clock
+buffers of any port register more than the window less 10 ps from the mean
+a threshold voltage of the same cell that moves it back, at SS, TT and FF in
+turn. In ``make signoff`` at 9cbeec0 it made three swaps, and the furthest
+port register lies 40.7 ps from the mean at SS (record ``dtf_release``). The
+routed top's insertion delay is given in the integration notes.
+``ring_clk`` is local to the ring node at the west end.
 
 Timing budgets
 --------------
@@ -371,7 +367,8 @@ Timing budgets
      - channel registers across a channel of at most 10 um
    * - ``tile_rst_n``
      - 600 in
-     - from the power-state sequencer up to 700 um along the strip
+     - from the control pipeline's stage for that tile position, which the
+       placement script holds in the channel west of the tile
 
 The match path (selection register through masks, terms, OR plane and
 sequencer to the condition register) is one cycle: 1.176 ns less 35 ps of
@@ -394,7 +391,7 @@ plane, drives random taps, and arms capture for 2,400 cycles, so one entry is
 written every cycle. Sign-off's power check simulates this run on the final
 netlist with extracted wires at the typical corner (0.70 V) in ``func``.
 
-.. list-table:: Power of the workload run's sustained window (``make signoff`` at 512b2a5; rails as ``make ir-peak`` splits them)
+.. list-table:: Power of the workload run's sustained window (``make signoff`` at 9cbeec0; rails as ``make ir-peak`` splits them)
    :header-rows: 1
 
    * - Level and rail
@@ -403,15 +400,16 @@ netlist with extracted wires at the typical corner (0.70 V) in ``func``.
      - 9.402
    * - top, VDD_TRIG (eight tiles at their own run's power)
      - 75.20
-   * - top, VDD (own cells 7.92, SRAMs 2 x 5.44)
+   * - top, VDD (own cells 7.92, SRAMs 5.43 and 5.44), estimate
      - 18.80
-   * - top, total (sign-off ``power``)
+   * - top, total (sign-off ``power``), estimate
      - 93.98
 
 The SRAM power is an estimate. The kit gives ``fakeram_256x64`` a typical
-view only, whose clock and leakage power is 2.44 mW an SRAM in this run, and
-sign-off adds the 3 mW of the power budget to that, so each SRAM counts
-5.44 mW, more than the 3 mW budget alone. The SRAMs carry 10.88 of the
+view only, whose clock and leakage power is 2.43 and 2.44 mW in this run
+(``power/instances.tsv`` of the top's sign-off folder), and sign-off adds
+the 3 mW of the power budget to that, so each SRAM counts about 5.44 mW,
+more than the 3 mW budget alone. The SRAMs carry 10.88 of the
 18.80 mW on VDD.
 
 Sign-off counts the activity from 42,457.9 to 45,280.1 ns of the run's
@@ -475,10 +473,10 @@ is 1.25 times the drop, since the grid is linear. ``make ir-peak``
 levels' drops on each rail, scales them and holds the sum to 3%. It fails on
 a missing file, a figure it cannot read, or power figures of different runs
 at the two levels (``make ir-peak-faults`` plants each of these). Both levels'
-figures are those of ``make signoff`` at 512b2a5, and drops are percentages
+figures are those of ``make signoff`` at 9cbeec0, and drops are percentages
 of the typical corner's 0.70 V.
 
-.. list-table:: Static drop at 1.25 times peak power (``make ir-peak`` in ``make signoff`` at 512b2a5)
+.. list-table:: Static drop at 1.25 times peak power (``make ir-peak`` in ``make signoff`` at 9cbeec0)
    :header-rows: 1
 
    * - Rail

@@ -48,6 +48,10 @@ Commit b2a0dc6, with 39f7332 and 2acb382:
     to three sessions; a fourth removes every net's wires and routes them
     all again from the global routes.
 
+From commit 512b2a5 the hold stage writes ``5_route_hold.odb`` instead, and
+the stage ``top-eco-clock`` runs between it and ``top-final`` (record
+``dtf_top_window``).
+
 Development run (flow 39f7332, RTL 3790c55, tile views of 00c847a)
 -------------------------------------------------------------------
 

@@ -93,11 +93,14 @@ On the final placement the tiles read, in % of the supply:
      - 1.12
      - 1.31
 
-The final bump map (``flow/dtf_top/bump_map.tsv``, 38 sites in 19 columns
-and two rows) has 16 VDD_TRIG, 17 VSS and 5 VDD sites. Every tile has two
-VDD_TRIG sites over it, and two VSS sites except tiles 0 and 4, where VDD
-takes one. With the first tile (105.8 um pitch) some tiles had only one
-VDD_TRIG site, since the tile pitch does not match the 50 um bump pitch.
+The bump map of this run (written to ``flow/dtf_top/bump_map.tsv``, 38
+sites in 19 columns and two rows) had 16 VDD_TRIG, 17 VSS and 5 VDD sites.
+Every tile had two VDD_TRIG sites over it, and two VSS sites except tiles 0
+and 4, where VDD took one. The east VDD site was added later, in commit
+512b2a5 (record ``dtf_top_window``), so the file now holds 6 VDD, 16
+VDD_TRIG and 16 VSS sites. With the first tile (105.8 um pitch) some tiles
+had only one VDD_TRIG site, since the tile pitch does not match the 50 um
+bump pitch.
 
 Not checked: the drop inside the tile, which has its own 0.4% budget; the
 workload's real activity, which the bench gives later and which replaces
