@@ -6,6 +6,8 @@ WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C) in the
 functional mode with 5% derates and 35 ps of uncertainty. Hold is the worst
 at the fast corner. Overflow is the router's, or the placer's estimate before
 global routing. The record of each run is the file of the same name.
+The top's power and drop figures are estimates, because the two SRAMs have
+only a typical-corner Liberty view and count 3 mW each.
 
 Tile (``dtf_tile``)
 -------------------
@@ -22,6 +24,16 @@ Tile (``dtf_tile``)
      - Overflow
      - DRC
      - Area
+   * - ``dtf_tile_synth``
+     - e21a85f and b345b1d (12, 16 and 24 terms), 6e89f44 (12 terms)
+     - synthesis, Yosys cell counts
+     -
+     -
+     -
+     - not run
+     - not routed
+     - 31,560 cells and 4,023 um2 at 12 terms (41,263 cells at 16 terms on
+       e21a85f, 32,856 on b345b1d)
    * - ``dtf_tile_first``
      - e21a85f, 16 terms
      - detailed placement
@@ -85,7 +97,8 @@ Tile (``dtf_tile``)
      - +7.6
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
-     - 4,462 um2, 56.6%
+     - 4,462 um2 of cells, 56.2% of the 7,939 um2 core (sign-off's
+       ``utilisation_pct`` of 56.6% counts the taps as well)
 
    * - ``dtf_tile_signoff``
      - 6e89f44, 12 terms
@@ -95,7 +108,8 @@ Tile (``dtf_tile``)
      - +4.6
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
-     - 4,462 um2, 56.2%
+     - 4,462 um2 of cells, 56.2% of the 7,939 um2 core (sign-off's
+       ``utilisation_pct`` of 56.6% counts the taps as well)
    * - ``make signoff`` at fc2a1ec
      - 3790c55, 12 terms
      - the whole flow from an empty ``build/``, SIGNOFF PASS
@@ -124,6 +138,16 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - views equal to 2acb382's, 9.40 mW
+   * - ``dtf_release``, ``make signoff`` at 9cbeec0 (release 1.0)
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS, and again with
+       ``--release``
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - database and views equal to 512b2a5's, 9.40 mW
 
 Top (``dtf_top``)
 -----------------
@@ -149,6 +173,25 @@ Top (``dtf_top``)
      - 1.11 weighted, placer estimate
      - not routed
      - 1,649 um2 of cells, 959 x 104 um die
+   * - ``dtf_top_early``
+     - tile views of its first placement
+     - early sign-off on the netlist and the placed database, SIGNOFF
+       PARTIAL with 15,749 endpoints timed
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - ``dtf_top_grid``
+     - tile of 12 terms, 91.3 um square
+     - placement, static drop estimate (``make top-ir``)
+     -
+     -
+     -
+     -
+     - not routed
+     - estimated drop VDD_TRIG 1.40%, VDD 0.90%, VSS 1.70%
    * - ``dtf_top_pipe``
      - 5b57beb
      - placement, channel registers held
@@ -185,6 +228,16 @@ Top (``dtf_top``)
      - not routed
      - not routed
      - +0.7% from hold buffers
+   * - ``dtf_top_route``
+     - tile views with its tree
+     - global routing and 70% of the first detailed routing pass (a first
+       run on the tile's placed views was stopped at 40%)
+     -
+     -
+     -
+     - 0 at global route
+     - 1,684 router violations at 70% of the first pass
+     - 6,308 hold buffers (12,774 on the placed views)
    * - ``dtf_top_signoff``
      - 6e89f44, signed off tile views
      - routed, filled, GDS with the tile's, SIGNOFF OPEN
@@ -243,7 +296,7 @@ Top (``dtf_top``)
      - +10.3
      - 0 at global route
      - 0 router violations, sign-off routing and DRC pass
-     - 959 x 104 um die, 93.98 mW
+     - 959 x 104 um die, 93.98 mW, an estimate
    * - ``dtf_top_window``, ``make signoff`` at 512b2a5
      - 3790c55, tile views of the same run
      - the whole flow from an empty ``build/``: hold stage in one session
@@ -254,4 +307,15 @@ Top (``dtf_top``)
      - +10.3
      - 0 at global route
      - 0 router violations, sign-off routing and DRC pass
-     - 959 x 104 um die, 93.98 mW, VDD drop 1.58%
+     - 959 x 104 um die, 93.98 mW and VDD drop 1.58%, both estimates
+   * - ``dtf_release``, ``make signoff`` at 9cbeec0 (release 1.0)
+     - 3790c55, tile views of the same run
+     - the whole flow from an empty ``build/``, SIGNOFF PASS in all three
+       modes, and again with ``--release``
+     - +8.6
+     - 0
+     - +10.3
+     - 0 at global route
+     - 0 router violations, sign-off routing and DRC pass
+     - database equal to 512b2a5's, 93.98 mW and VDD drop 1.58%, both
+       estimates

@@ -17,16 +17,16 @@ dtf_tile,wire_length_um,253796
 dtf_top,bench_snapshots_per_cycle,8
 dtf_top,bench_sustained_end_ns,45280.1
 dtf_top,bench_sustained_start_ns,42457.9
-dtf_top,cell_area_um2,2239.6
+dtf_top,cell_area_um2,2260.94
 dtf_top,core_area_um2,98804
 dtf_top,die_area_um2,99951.1
 dtf_top,excepted_endpoints,496
 dtf_top,exceptions,18
-dtf_top,hold_slack_ns,0.000347
+dtf_top,hold_slack_ns,0.010313
 dtf_top,max_delays_ns,1.176
 dtf_top,period_ns,1.176
-dtf_top,power_mw,93.8852
-dtf_top,setup_slack_ns,0.03154
+dtf_top,power_mw,93.9793
+dtf_top,setup_slack_ns,0.008633
 dtf_top,synth_cells,9866
 dtf_top,timed_endpoints,16101
-dtf_top,wire_length_um,252438
+dtf_top,wire_length_um,252392
