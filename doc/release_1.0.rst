@@ -14,6 +14,12 @@ so the release builds the same design. The release run's databases, netlists
 and views are equal byte for byte to those of the previous clean run at
 512b2a5.
 
+The release was built again from a clean checkout of 458f5fc, which changes
+only documents against 9cbeec0, on the machine that replaced the release
+run's. It took 187 minutes with 0 failed steps and gave the same verdicts
+and figures, and both levels passed ``--release`` again (record
+``runs/dtf_release_repeat.rst``).
+
 Sign-off
 --------
 

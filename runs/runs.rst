@@ -148,6 +148,16 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - database and views equal to 512b2a5's, 9.40 mW
+   * - ``dtf_release_repeat``, ``make signoff`` at 458f5fc on another machine
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS, and again with
+       ``--release``
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - figures equal to the release run's, 9.40 mW
 
 Top (``dtf_top``)
 -----------------
@@ -319,3 +329,14 @@ Top (``dtf_top``)
      - 0 router violations, sign-off routing and DRC pass
      - database equal to 512b2a5's, 93.98 mW and VDD drop 1.58%, both
        estimates
+   * - ``dtf_release_repeat``, ``make signoff`` at 458f5fc on another machine
+     - 3790c55, tile views of the same run
+     - the whole flow from an empty ``build/``, SIGNOFF PASS in all three
+       modes, and again with ``--release``
+     - +8.6
+     - 0
+     - +10.3
+     - 0 at global route
+     - 0 router violations, sign-off routing and DRC pass
+     - figures equal to the release run's, 93.98 mW and VDD drop 1.58%,
+       both estimates

@@ -78,7 +78,7 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make handoff` | both levels' databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest |
 | `make netlist-checks`, `make netlist-faults` | scan shift, four-state, power-down and memory BIST simulations and flat timing on the final netlists, and each check's planted faults |
 | `make ir-peak` | both levels' static drop added per rail and held to 3% at 1.25 times the sustained workload's power |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 318 minutes on this machine's 15 cores in the release run |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 318 minutes on 15 cores in the release run, 187 minutes on the 15-core machine that replaced it |
 
 ## Documents
 
@@ -98,6 +98,13 @@ frozen), both levels routed to GDS and signed off, and release 1.0.
 `signoff/pending` is empty, and each level's sign-off command also passed
 with `--release` on the release run's build. `runs/signoff.csv` holds the
 release run's figures (written with `--record`).
+
+The release was built again by `make signoff` from a clean checkout of
+458f5fc, whose design inputs are those of 9cbeec0, on the machine that
+replaced the release run's. It ended after 187 minutes with 0 failed steps,
+the same verdicts and the same figures, and both levels passed `--release`
+again (record `runs/dtf_release_repeat.rst`, with SHA-256 sums of the
+hand-off databases, netlists and views for later rebuilds).
 
 The release run started from a clean checkout of 9cbeec0 with an empty
 `build/` at 01:08 UTC on 22 December 2026 and ended at 06:26 UTC after 318
