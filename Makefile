@@ -11,6 +11,7 @@ all: signoff
 -include flow/dtf_top/top.mk
 -include scripts/checks.mk
 -include scripts/netlist.mk
+-include eco/flush_holdoff/holdoff.mk
 
 # CI
 test:
@@ -22,29 +23,40 @@ test:
 # folder is emptied first, so a view that a level failed to write is missing
 # rather than left over from an earlier build.
 HANDOFF := build/handoff
+# Release 1.1 is the ECO's top (the "holdoff" variant) with release 1.0's
+# tile; handoff-1.0 collects the released top instead, into its own folder.
 handoff_files = \
   $(TILE_RESULTS)/6_final.odb:dtf_tile/dtf_tile.odb \
   $(foreach name,dtf_tile.gds dtf_tile.lef dtf_tile.v \
     $(foreach corner,slow typical fast,dtf_tile_$(corner).lib dtf_tile_$(corner).spef) \
     $(foreach mode,func tiles_off shift,dtf_tile_$(mode).sdc),$(TILE_HANDOFF)/$(name):dtf_tile/$(name)) \
-  $(TOP_RESULTS)/6_final.odb:dtf_top/dtf_top.odb \
+  $(1)/6_final.odb:dtf_top/dtf_top.odb \
   $(foreach name,dtf_top.gds dtf_top.lef dtf_top.v dtf_top.spef \
     $(foreach corner,slow typical fast,dtf_top_$(corner).lib) \
-    $(foreach mode,func tiles_off shift,dtf_top_$(mode).sdc),$(TOP_HANDOFF)/$(name):dtf_top/$(name)) \
+    $(foreach mode,func tiles_off shift,dtf_top_$(mode).sdc),$(2)/$(name):dtf_top/$(name)) \
   $(ROOT)/upf/dtf_top.upf:dtf_top.upf
 
-handoff:
-	$(MAKE) tile-handoff
-	$(MAKE) top-handoff
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dtf_tile $(HANDOFF)/dtf_top
-	@missing=0; \
-	for pair in $(handoff_files); do \
-	  from=$${pair%%:*}; to=$(HANDOFF)/$${pair#*:}; \
+collect_handoff = \
+	rm -rf $(1) && mkdir -p $(1)/dtf_tile $(1)/dtf_top && \
+	missing=0; \
+	for pair in $(2); do \
+	  from=$${pair%%:*}; to=$(1)/$${pair\#*:}; \
 	  if [ -s $$from ]; then cp $$from $$to; else echo "MISSING $$from"; missing=$$((missing + 1)); fi; \
 	done; \
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST; \
-	echo "$(HANDOFF): $$(wc -l < MANIFEST) of $(words $(handoff_files)) files, $$missing missing or empty"; \
+	cd $(1) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST; \
+	echo "$(1): $$(wc -l < MANIFEST) of $(words $(2)) files, $$missing missing or empty"; \
 	test $$missing -eq 0
+
+.PHONY: handoff-1.0
+handoff:
+	$(MAKE) tile-handoff
+	$(MAKE) holdoff-handoff
+	@$(call collect_handoff,$(HANDOFF),$(call handoff_files,$(HOLDOFF_RESULTS),$(HOLDOFF_HANDOFF)))
+
+handoff-1.0:
+	$(MAKE) tile-handoff
+	$(MAKE) top-handoff
+	@$(call collect_handoff,$(HANDOFF)-1.0,$(call handoff_files,$(TOP_RESULTS),$(TOP_HANDOFF)))
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and
@@ -60,9 +72,13 @@ SIGNOFF_TOP_JOBS ?= 12
 # The netlist checks are single simulations and timing runs of up to
 # NETLIST_THREADS (4) threads each, run three at a time.
 NETLIST_JOBS ?= 3
+# Release 1.1 starts from the released top once its sign-off has passed:
+# the ECO stage, its own sign-off, and the project's checks on its netlist.
 signoff_top_steps := \
   "$(MAKE) top-final top-handoff" \
-  "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top"
+  "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top" \
+  "$(MAKE) holdoff-final holdoff-handoff" \
+  "signoff run signoff/dtf_top_holdoff.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_holdoff"
 signoff_steps := \
   "$(MAKE) handoff" \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \

@@ -4,7 +4,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes, picture, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-colours = {"die": 0xffffff, "tile": 0xb8c8e0, "sram": 0xe0c090, "cell": 0x207040, "flop": 0xc03030, "clock": 0x2040ff}
+colours = {"die": 0xffffff, "tile": 0xb8c8e0, "sram": 0xe0c090, "cell": 0x207040, "flop": 0xc03030, "clock": 0x2040ff,
+           "new": 0xff9900}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -17,6 +18,9 @@ for line in open(boxes):
     top.shapes(layers[kind]).insert(box)
     if kind == "die":
         extent = box
+# An optional window in microns, x0,y0,x1,y1
+if len(sys.argv) > 4:
+    extent = db.DBox(*map(float, sys.argv[4].split(",")))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

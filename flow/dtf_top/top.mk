@@ -228,12 +228,14 @@ top_handoff_sdc = cd $(ROOT) && HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_S
   HANDOFF_SDC=sdc/dtf_top/$(1).sdc HANDOFF_LIBS="$(call top_libs,WC,slow)" HANDOFF_OUT=$(TOP_HANDOFF)/dtf_top_$(1).sdc \
   openroad -no_init -exit flow/common/write_sdc.tcl > $(TOP_HANDOFF)/sdc_$(1).log 2>&1
 
+TOP_HANDOFF_INPUTS = $(TOP_SDCS) $(ROOT)/sdc/dtf_top/views.sdc $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/write_sdc.tcl
+top_handoff = mkdir -p $(TOP_HANDOFF) && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/dtf_top.gds && \
+  cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/dtf_top.v && cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dtf_top.spef && \
+  $(call top_view,slow,WC) && $(call top_view,typical,TC) && $(call top_view,fast,BC) && \
+  $(call top_handoff_sdc,func) && $(call top_handoff_sdc,tiles_off) && $(call top_handoff_sdc,shift)
+
 top-handoff: top-final
-	$(call top_stage,handoff,final,$(TOP_SDCS) $(ROOT)/sdc/dtf_top/views.sdc $(ROOT)/flow/common/write_views.tcl $(ROOT)/flow/common/write_sdc.tcl, \
-	  mkdir -p $(TOP_HANDOFF) && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/dtf_top.gds && \
-	  cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/dtf_top.v && cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/dtf_top.spef && \
-	  $(call top_view,slow,WC) && $(call top_view,typical,TC) && $(call top_view,fast,BC) && \
-	  $(call top_handoff_sdc,func) && $(call top_handoff_sdc,tiles_off) && $(call top_handoff_sdc,shift))
+	$(call top_stage,handoff,final,$(TOP_HANDOFF_INPUTS),$(top_handoff))
 
 # SIGN-OFF
 # The routed top with the tile's views and GDS. Mutants and coverage belong
