@@ -1,4 +1,3 @@
-diff -ru a/rtl/dtf_recovery.sv b/rtl/dtf_recovery.sv
 --- a/rtl/dtf_recovery.sv
 +++ b/rtl/dtf_recovery.sv
 @@ -1,4 +1,6 @@
@@ -60,9 +59,8 @@ diff -ru a/rtl/dtf_recovery.sv b/rtl/dtf_recovery.sv
      end
    end
  
-diff -ru a/rtl/dtf_top.sv b/rtl/dtf_top.sv
---- a/rtl/dtf_top.sv	2026-12-22 23:01:06.607031433 +0000
-+++ b/rtl/dtf_top.sv	2026-12-22 23:01:17.783310087 +0000
+--- a/rtl/dtf_top.sv
++++ b/rtl/dtf_top.sv
 @@ -504,6 +504,7 @@
    logic [63:0] rec_sticky_clear;
    logic [63:0] rec_enable;
@@ -87,9 +85,8 @@ diff -ru a/rtl/dtf_top.sv b/rtl/dtf_top.sv
      .cap_arm          (cap_arm),
      .cap_read         (cap_read),
      .cap_abort        (cap_abort),
-diff -ru a/rtl/dtf_top_regs.sv b/rtl/dtf_top_regs.sv
---- a/rtl/dtf_top_regs.sv	2026-12-22 23:01:06.607092337 +0000
-+++ b/rtl/dtf_top_regs.sv	2026-12-22 23:01:15.820537337 +0000
+--- a/rtl/dtf_top_regs.sv
++++ b/rtl/dtf_top_regs.sv
 @@ -20,6 +20,7 @@
    output logic [63:0] rec_sticky_clear,
    input  logic [63:0] rec_enable,
