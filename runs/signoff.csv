@@ -30,3 +30,19 @@ dtf_top,setup_slack_ns,0.008633
 dtf_top,synth_cells,9866
 dtf_top,timed_endpoints,16101
 dtf_top,wire_length_um,252392
+dtf_top_holdoff,bench_snapshots_per_cycle,8
+dtf_top_holdoff,bench_sustained_end_ns,45280.1
+dtf_top_holdoff,bench_sustained_start_ns,42457.9
+dtf_top_holdoff,cell_area_um2,2275.35
+dtf_top_holdoff,core_area_um2,98804
+dtf_top_holdoff,die_area_um2,99951.1
+dtf_top_holdoff,excepted_endpoints,496
+dtf_top_holdoff,exceptions,18
+dtf_top_holdoff,hold_slack_ns,0.006287
+dtf_top_holdoff,max_delays_ns,1.176
+dtf_top_holdoff,period_ns,1.176
+dtf_top_holdoff,power_mw,94.0018
+dtf_top_holdoff,setup_slack_ns,0.008842
+dtf_top_holdoff,synth_cells,9981
+dtf_top_holdoff,timed_endpoints,16197
+dtf_top_holdoff,wire_length_um,253351

@@ -15,14 +15,12 @@ odb = "build/dtf_top/results/asap7/dtf_top/holdoff/6_final.odb"
 gds = "build/dtf_top/results/asap7/dtf_top/holdoff/6_final.gds"
 
 # ECO
-# The released top's database as make rebuilt it. Only new cells are placed
-# and every start cell keeps its place; the fillers are taken out around
-# the new cells and put back, so they are new cells of the same names.
+# The released top's database as make rebuilt it. The ECO takes the fillers
+# out and puts them back after routing; the placement keep does not count
+# them, so no name is excepted.
 [frozen]
 start = "build/dtf_top/results/asap7/dtf_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "the ECO removes the fillers to free sites beside u_recovery and u_top_regs and places them again after routing, so filler cells are removed and added; no other start cell may move"
 
 # The ECO plan's bounds (Jackrabbit-DTF implementation plan, Release 1.1 ECO)
 [[goal]]
@@ -35,7 +33,7 @@ max = 109
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 900
 
 # MACROS
 [[macro]]

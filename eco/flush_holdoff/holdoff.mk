@@ -67,10 +67,10 @@ HOLDOFF_EDIT := $(HOLDOFF_WORK)/edit
 # Pins whose nets are routed again from the first session on, as in the
 # released hold stage: empty until a session stops on one (DRT-1231).
 HOLDOFF_REROUTE_PINS ?=
+# The router's result depends on its thread count, so the edit runs at a
+# fixed eight.
+HOLDOFF_EDIT_CORES := 8
 holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && \
-  { python3 $(HOLDOFF_DIR)/start.py --report $(ROOT)/build/signoff/dtf_top/report.json --odb $(HOLDOFF_START) \
-      --odb-key build/dtf_top/results/asap7/dtf_top/base/6_final.odb --release-sha $(HOLDOFF_RELEASE_SHA) > $(HOLDOFF_EDIT)/start.txt; \
-    status=$$?; cat $(HOLDOFF_EDIT)/start.txt; test $$status -eq 0; } && \
   pins='$(HOLDOFF_REROUTE_PINS)'; \
   for attempt in 1 2 3; do \
     log=$(HOLDOFF_EDIT)/eco_$$attempt.log; \
@@ -79,7 +79,7 @@ holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && \
        ECO_LOGIC=$(HOLDOFF_LOGIC)/logic.json ECO_FLOP=SDFHx1_ASAP7_75t_R ECO_NEIGHBOUR_UM=1.0 ECO_REROUTE_PINS="$$pins" \
        MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 ECO_DRC=$(HOLDOFF_EDIT)/drc.rpt ECO_LIST=$(HOLDOFF_EDIT)/eco_list.tsv \
        FILL_CELLS="$$($(TOP_ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-       openroad -threads $(TOP_CORES) -no_init -exit $(HOLDOFF_DIR)/eco.tcl > $$log 2>&1; then \
+       openroad -threads $(HOLDOFF_EDIT_CORES) -no_init -exit $(HOLDOFF_DIR)/eco.tcl > $$log 2>&1; then \
       grep -E "FLW-11" $$log; exit 0; \
     fi; \
     new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
@@ -88,8 +88,15 @@ holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && \
     pins="$$pins $$new"; \
   done; exit 1
 
-.PHONY: holdoff-picture holdoff-logic holdoff-edit holdoff-swap holdoff-clock holdoff-final holdoff-handoff holdoff-signoff
-holdoff-edit: holdoff-synth holdoff-logic top-final
+# Every time, whether the edit is kept or made again
+holdoff-start:
+	@mkdir -p $(HOLDOFF_WORK)
+	@python3 $(HOLDOFF_DIR)/start.py --report $(ROOT)/build/signoff/dtf_top/report.json --odb $(HOLDOFF_START) \
+	  --odb-key build/dtf_top/results/asap7/dtf_top/base/6_final.odb --release-sha $(HOLDOFF_RELEASE_SHA) > $(HOLDOFF_WORK)/start.txt; \
+	status=$$?; cat $(HOLDOFF_WORK)/start.txt; test $$status -eq 0
+
+.PHONY: holdoff-picture holdoff-start holdoff-logic holdoff-edit holdoff-swap holdoff-clock holdoff-final holdoff-handoff
+holdoff-edit: holdoff-start holdoff-synth holdoff-logic top-final
 	$(call top_stage,holdoff_edit,final,$(HOLDOFF_DIR)/eco.tcl $(HOLDOFF_RESULTS)/1_2_yosys.v $(HOLDOFF_LOGIC)/logic.json \
 	  $(TOP_SDCS),$(holdoff_edit))
 
@@ -131,3 +138,21 @@ holdoff-picture:
 	PICTURE_ODB=$(HOLDOFF_RESULTS)/6_final.odb PICTURE_NEW=$(HOLDOFF_EDIT)/eco_list.tsv PICTURE_BOXES=$(HOLDOFF_WORK)/boxes.tsv \
 	  openroad -no_init -exit flow/dtf_top/picture.tcl
 	python3 flow/dtf_top/picture.py $(HOLDOFF_WORK)/boxes.tsv runs/dtf_top_holdoff.png 1400 75,35,165,95
+
+# The start check on bad reports: a failed verdict, a run on another
+# database and a missing record check must each fail it.
+HOLDOFF_START_FAULTS := $(HOLDOFF_WORK)/start_faults
+comma := ,
+holdoff_start_fault = \
+	sed -E '$(2)' $(ROOT)/build/signoff/dtf_top/report.json > $(HOLDOFF_START_FAULTS)/$(1).json && \
+	if python3 $(HOLDOFF_DIR)/start.py --report $(HOLDOFF_START_FAULTS)/$(1).json --odb $(HOLDOFF_START) \
+	     --odb-key build/dtf_top/results/asap7/dtf_top/base/6_final.odb --release-sha $(HOLDOFF_RELEASE_SHA) \
+	     > $(HOLDOFF_START_FAULTS)/$(1).log; then echo "FAIL $(1): passes"; exit 1; fi && \
+	echo "PASS $(1) caught: $$(grep -m1 '^FAIL start' $(HOLDOFF_START_FAULTS)/$(1).log)"
+
+.PHONY: holdoff-start-faults
+holdoff-start-faults:
+	@mkdir -p $(HOLDOFF_START_FAULTS)
+	@$(call holdoff_start_fault,failed_verdict,s/"verdict": "PASS"/"verdict": "FAIL"/)
+	@$(call holdoff_start_fault,other_database,s/("build\/dtf_top\/results\/asap7\/dtf_top\/base\/6_final.odb": ")[0-9a-f]{8}/\1deadbeef/)
+	@$(call holdoff_start_fault,record_failed,/^  "record": \{/$(comma)/"status"/ s/"pass"/"fail"/)
