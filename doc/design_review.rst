@@ -197,3 +197,111 @@ Later changes
        t+1 cycles after the sequencer does.
      - top placement timing (``runs/dtf_top_place.rst``), bench runs
        ``test=power`` and ``test=resets``
+
+Release 1.1 review
+------------------
+
+The ECO plan of release 1.1, which adds the flush holdoff (Interface
+specification, Flush holdoff), was reviewed in the same way, with the
+released RTL, bench and flow beside the plan. The figures in the last
+column come from the ECO's runs (record ``dtf_top_holdoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The 1.0 bench's ring run writes 0xFF to 0x002 and 0x030 as unused top
+       addresses and expects 0 back. On release 1.1 they read 0x11 and 0xFF,
+       and ``REC_HOLDOFF`` stays at 255. The model applies ring writes tens
+       of cycles after the RTL, so once conditions are enabled later in the
+       run the two flush once in 256 cycles at different phases, and the
+       ``flush_req`` compares fail.
+     - serious
+     - The 1.1 bench is the 1.0 bench with the two new addresses taken out
+       of the unused-address probes and the holdoff cases added to an
+       existing run, because sign-off takes at most twelve runs. The cases
+       write ``REC_HOLDOFF`` with ``REC_ENABLE`` at 0 and drive matches from
+       taps, and the model applies a ``REC_HOLDOFF`` write in the RTL's
+       cycle.
+     - the 1.1 bench's holdoff cases in bench run ``test=latency``, with
+       every 1.1 bench run on the ECO's RTL and final netlist (sign-off
+       ``bench`` on ``signoff/dtf_top_holdoff.toml``), and the released bench
+       on the 1.0 build. All 12 runs pass on the patched RTL (``bench`` 16
+       of 16) and on the ECO's final netlist (``gatesim`` 24 of 24), and the
+       released bench passes in the released top's sign-off.
+   * - E2
+     - The flat synthesis numbers every gate, so the patched synthesis
+       renames nearly all of them, and the released netlist also holds scan,
+       sizing, repair, hold and clock cells. A netlist comparison marks
+       thousands of cells as changed, and replacing them breaks the
+       placement keep.
+     - serious
+     - The change list comes from the RTL difference. The new registers take
+       the patched synthesis's names, the counter, decode and read-back logic
+       is synthesized alone as a small netlist, and that netlist joins the
+       released one at nets found from register names (the D inputs of
+       ``u_recovery.flush_req`` and ``u_ring_node.inj_data``, and the ring
+       node's register bus). Equivalence with the patched synthesis proves
+       the result.
+     - sign-off ``equiv`` and ``frozen`` on ``signoff/dtf_top_holdoff.toml``
+       (record ``dtf_top_holdoff``): ``equiv`` 6 of 6, ``frozen`` with
+       ports, pins, pin order, outline and placement unchanged, 109 cells
+       added and 0 moved.
+   * - E3
+     - Routing only the new nets stops the router. In an earlier clean run
+       it found no access point (DRT-1231) on scan pins beside new hold
+       buffers whose nets kept their old wires, and every free site of the
+       final database holds a filler.
+     - serious
+     - The new cells are inserted as in the hold stage. Fillers are removed
+       around them, each new cell is padded by a site, the other cells are
+       locked during legalization, the nets of cells next to a new cell are
+       routed again with the new nets, and the fillers are put back. The
+       placement keep does not count the fillers, so none is excepted.
+     - the ECO stage's router log (0 violations), sign-off ``routing`` and
+       ``drc`` (record ``dtf_top_holdoff``): 792 nets routed again in five
+       router iterations, none stopped on a pin, and both checks pass.
+   * - E4
+     - A SHA-256 start condition depends on bit-exact tools. Release 1.0's
+       own build is lost, only the repeat run recorded sums, and a tool
+       update can rebuild unchanged sources into different bytes, so the
+       ECO would refuse to start.
+     - serious
+     - The ECO starts from the top's ``6_final.odb`` that ``make`` rebuilds
+       from the released inputs. It stands for release 1.0 when the
+       released top's sign-off on it passes with its figures within the
+       record check of ``runs/signoff.csv``. Its SHA-256 is reported beside
+       the release record's and is not required to match.
+     - the released top's sign-off on the rebuilt database inside
+       ``make signoff`` (record ``dtf_top_holdoff``), checked by
+       ``eco/flush_holdoff/start.py`` before every ECO run and seen to fail
+       on three bad reports (``make holdoff-start-faults``). The rebuilt
+       database's SHA-256 equals the repeat run's record.
+   * - E5
+     - (a) A counter loaded from ``flush_req`` and compared at its own
+       output lets flushes through in pairs (H = 5 gives cycles 11, 12, 19
+       and 20). (b) New sinks on a west-end leaf move the port registers'
+       clock, which sits 40.7 ps from the mean in a 58.8 ps window at SS.
+       (c) The interface specification did not state the held request, nor
+       the outcome of a ``REC_HOLDOFF`` write in a load cycle or of a match
+       in the holdoff.
+     - minor
+     - (a) The counter loads at the edge that sets ``flush_req``. (b) The new
+       registers take the clock leaf of the nearest ``u_recovery`` register
+       whose leaf drives no port register, and the 1.0 flow's clock-window
+       check sessions run again after the ECO. (c) Interface specification,
+       Flush holdoff and Requests that meet.
+     - (a) the held-condition cases of ``test=latency`` (H = 1 and 255, and
+       loads of 3 and 9), which check every flush cycle against the model.
+       A counter loaded from ``flush_req``, planted in a scratch copy of the
+       RTL, failed that run. (b) the leaf of ``u_recovery.enable[55]``, which
+       drives no port register; the clock-window sessions made no swap, and
+       sign-off ``clocks`` reads the furthest port register 40.2 ps from the
+       mean at SS (record ``dtf_top_holdoff``). (c) the specification
+       sections named.

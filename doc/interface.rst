@@ -8,7 +8,14 @@ always-on top (``dtf_top``) on VDD holds the hub links, condition transport,
 recovery register, capture controller, memory BIST, ring node and power-state
 sequencer. This document gives what is seen at the ports and in the registers,
 fully enough to verify the design from it. The register addresses are in
-``register_map.rst``.
+the Ring register map.
+
+This specification describes release 1.1. It differs from release 1.0 only
+in the flush holdoff of the recovery register (Recovery and flush) and in
+its two top registers, ``REVISION`` and ``REC_HOLDOFF``. A statement that
+names no release holds for both. Release 1.1 is built as an ECO on the
+released top's routed database, and the tile and its views are those of
+release 1.0 (Jackrabbit-DTF implementation plan, Release 1.1).
 
 Cycle numbers count ``fab_clk`` rising edges. "Edge E\ *n*" is the *n*-th
 ``fab_clk`` edge after the cycle in which a tap is present at the port.
@@ -66,7 +73,7 @@ Ports of the top
      - 1
      - west
      - fab_clk
-     - one-cycle flush request per cycle with an enabled condition, 640 ps output delay
+     - one-cycle flush request per cycle with an enabled condition, held off by ``REC_HOLDOFF`` in release 1.1, 640 ps output delay
    * - ``cap_data[63:0]``
      - out
      - 64
@@ -502,6 +509,11 @@ tapped in the same cycle, the local delay is set to 2+s.
      -
      - recovery register and ``flush_req``
 
+These figures hold for both releases. In release 1.1 the holdoff counter
+gates the OR of the enabled condition bits in front of the existing
+``flush_req`` register, and no stage is added, so a request outside the
+holdoff still leaves at E7 (local, delay 0) and E11 (far end).
+
 Recovery and flush
 ------------------
 
@@ -510,13 +522,66 @@ register stages, so all 64 bits (bit 8t+c for tile t, condition c) reach the
 west end at E6. In the next cycle:
 
 - ``flush_req`` is 1 for exactly the cycles in which some condition bit at E6
-  is 1 and enabled by ``REC_ENABLE``. It is a level per cycle, not a sticky
-  flag, so a condition that is true for three cycles gives three cycles of
+  is 1 and enabled by ``REC_ENABLE``, except in a holdoff of release 1.1
+  (below). It is a level per cycle, not a sticky flag, so without a holdoff a
+  condition that is true for three cycles gives three cycles of
   ``flush_req``, and a second match later gives a new request whatever the
   sticky bits hold.
 - Sticky bit (t, c) of ``REC_STICKY`` is set for each such enabled bit. A
   ring write of 1 to a sticky bit clears it, and a set in the same cycle as
   the clear wins.
+
+Flush holdoff (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core restarts its recovery sequence on every request, so a condition
+that stays true could hold it in recovery. Release 1.1 therefore keeps
+``flush_req`` at 0 for a programmed number of cycles after each request.
+The recovery register holds an 8-bit holdoff counter, and with H the value
+of ``REC_HOLDOFF``:
+
+- The counter loads H at the edge that sets ``flush_req``, and then counts
+  down by one each cycle until it reaches 0.
+- An enabled condition bit at E6 sets ``flush_req`` only in a cycle in which
+  the counter is 0.
+
+After each ``flush_req`` cycle, ``flush_req`` therefore stays 0 for the next
+H cycles. A condition that stays true gives ``flush_req`` in one cycle of
+every H + 1, and never in two cycles in a row when H is above 0. With H = 5
+and a request in cycle n, the next requests come in cycles n+6, n+12 and so
+on. H = 0 leaves the counter at 0 and gives release 1.0's behaviour, which
+is also the state after ``fab_rst_n``. ``REC_HOLDOFF`` reads back the
+written value, and the counter itself cannot be read.
+
+Only the request is held. An enabled condition in the holdoff still sets its
+``REC_STICKY`` bit, and a condition bit set in ``CAP_TRIG`` still triggers
+capture, because the capture controller does not see the holdoff.
+
+.. list-table:: Holdoff cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - enabled condition at E6 while the counter is above 0
+     - no request. The match is dropped, not deferred, so no request follows
+       when the count runs out, and the running count is neither restarted
+       nor extended
+   * - ``REC_HOLDOFF`` written at the edge that loads the counter
+     - the counter loads the value from before the write. The new value is
+       used from the next load
+   * - ``REC_HOLDOFF`` written while the counter runs
+     - the running count is not changed. The new value is used from the next
+       load
+   * - ``fab_rst_n`` during a holdoff
+     - ``REC_HOLDOFF`` and the counter are cleared, so no request is held off
+       until ``REC_HOLDOFF`` is written again
+   * - ``ring_rst_n`` during a holdoff
+     - ``REC_HOLDOFF`` and the counter keep their values, and the count runs on
+   * - tiles powered down during a holdoff
+     - with the clamps closed no condition is true at E6, so there is no
+       request and no load. The running count still runs out, and
+       ``REC_HOLDOFF`` keeps its value through the power-down and the next
+       power-up
 
 Capture
 -------
@@ -832,3 +897,5 @@ Requests that meet
      - the sequencer waits for it to go low before raising ``trig_pwr_req``
    * - capture, read-out and BIST
      - see "SRAM users"
+   * - ``REC_HOLDOFF`` write or enabled condition during a holdoff (release 1.1)
+     - see "Flush holdoff"

@@ -544,3 +544,105 @@ Modes
    * - ``shift``
      - ``scan_en`` and ``scan_mode`` at 1, clocks at 10 ns
      - the same
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flush holdoff (``REC_HOLDOFF`` and ``REVISION``,
+Jackrabbit-DTF interface specification, Flush holdoff) to the released top as
+an ECO on its routed database. The tile, its views and its GDS are release
+1.0's. The released ``rtl/``, ``model/``, ``tb/`` and ``design.json`` stay
+as they are, so ``make`` still builds release 1.0, and the change lives in
+``eco/flush_holdoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Role
+   * - ``rtl.patch``, ``model.patch``, ``tb.patch``, ``design.patch``
+     - the 1.1 RTL, reference model, bench and design description, applied
+       by ``make holdoff-src`` to a copy in ``build/flush_holdoff/src``
+   * - ``holdoff_logic.v``, ``synth_logic.tcl``
+     - the counter, decode and read-back logic, written against the released
+       registers' outputs and synthesised on its own
+   * - ``eco.tcl``
+     - the edit of the routed database
+   * - ``start.py``
+     - accepts the rebuilt released top as the start
+   * - ``holdoff.mk``
+     - the stages, as the top's flow variant ``holdoff``
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Output (``results/asap7/dtf_top/holdoff``)
+   * - ``holdoff-synth``
+     - patched RTL, the released flow's synthesis
+     - ``1_2_yosys.v``, the ECO sign-off's ``files.synth``
+   * - ``holdoff-logic``
+     - ``holdoff_logic.v``
+     - ``build/flush_holdoff/logic/logic.json``
+   * - ``holdoff-edit``
+     - the released ``6_final.odb`` once its sign-off passed
+     - ``5_3_fillcell.odb``
+   * - ``holdoff-swap``
+     - the released Vt-swap rounds (clocks, setup, hold, slew)
+     - ``5_route_swap.odb``
+   * - ``holdoff-clock``
+     - the released clock-window sessions at SS, TT and FF
+     - ``5_route.odb``
+   * - ``holdoff-final``, ``holdoff-handoff``
+     - the flow's finish, GDS with the tile merged in, and the views
+     - ``6_final.*``, ``build/dtf_top/handoff_holdoff``
+
+The change list comes from the RTL difference, not from a comparison of
+netlists, because the flat synthesis numbers every gate afresh and the
+released netlist also holds scan, repair, hold and clock cells. The logic
+joins the released netlist at pins found from register names:
+
+- the D input of ``u_recovery.flush_req``, whose released logic (the reset
+  and the OR of enabled matches) is ANDed with "counter at 0",
+- the D inputs of ``u_ring_node.inj_data``, where the fourth word of a top
+  read is loaded. The released read mux gives 0 at 0x002 and 0x030, so the
+  new read values are ORed in there,
+- the QN outputs of the ring node's register bus (``reg_write``,
+  ``send_address_high``, ``send_address_low``, ``reg_wdata``, ``sending``,
+  ``send_word``, ``send_top``, ``send_write``),
+- the buffer of ``fab_rst_sync_n``'s tree nearest the new cells.
+
+The sixteen registers (``u_recovery.holdoff_q`` and
+``u_top_regs.rec_holdoff``) are scan flops named as the patched synthesis
+names them. They take the clock of the ``u_recovery`` register nearest the
+joined pins whose leaf drives no port register, and the place before that
+register in its scan chain, so they clock with it and the port registers'
+clock window does not move.
+
+Placement and routing follow the released hold stage. The fillers are
+removed, every start cell is locked, the new cells start at the mean of
+the pins they join and are legalised with a site of padding on each side,
+and the fillers go back after routing. The nets of the new cells, the
+joined nets and those of every cell within 1 um of a new cell lose their
+wires and are routed again. A session that stops on a pin without access
+point (DRT-1231) is run again with that pin's net added, up to three times.
+
+ECO bounds
+~~~~~~~~~~
+
+The ECO sign-off (``signoff/dtf_top_holdoff.toml``) holds these as goals:
+
+- Cells added: the 16 registers and the 93 cells of the logic's own
+  synthesis, so at most 109. The swap and clock-window stages change cell
+  flavours in place and add nothing.
+- Cells moved: 0. No start cell may move or be removed.
+- Nets routed again: the 109 new nets (68 inside the logic, 16 register
+  outputs, 25 into D inputs), the 43 joined nets (the 40 register and reset
+  nets, the clock leaf, the scan enable and the scan point's old net), and
+  the nets of the new cells' neighbours. The neighbours are about 3.5 cells
+  for each new cell with up to two signal nets each, so the bound is
+  109 + 43 + 2 x 3.5 x 109, about 915, taken as 900.

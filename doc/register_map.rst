@@ -15,6 +15,11 @@ Access types:
 - W1C: a written 1 clears the bit, a written 0 leaves it.
 - WP: write pulse. The write acts once and the register reads 0.
 
+This map is that of release 1.1. Release 1.0 has neither ``REVISION`` nor
+``REC_HOLDOFF``. Their addresses are unused there, so they read 0 and
+writes to them change nothing, and software can tell the two releases apart
+by reading ``REVISION``. Every other register is the same in both releases.
+
 Tile registers
 --------------
 
@@ -137,6 +142,12 @@ these registers, and ``ring_rst_n`` leaves them.
      - 7:0
      - 12
      - product terms per tile
+   * - 0x002
+     - ``REVISION``
+     - RO
+     - 7:0
+     - 0x11
+     - design revision, release 1.1. Release 1.0 reads 0 here (unused address)
    * - 0x010
      - ``PWR_CTRL``
      - RW
@@ -161,6 +172,13 @@ these registers, and ``ring_rst_n`` leaves them.
      - 7:0
      - 0
      - bit c records an enabled match of condition c of tile t
+   * - 0x030
+     - ``REC_HOLDOFF``
+     - RW
+     - 7:0
+     - 0
+     - cycles after a ``flush_req`` cycle in which ``flush_req`` stays 0
+       (Interface specification, Flush holdoff). Release 1.1 only
    * - 0x040
      - ``CAP_CTRL``
      - WP
@@ -221,8 +239,11 @@ therefore stay disabled while a signature loads:
 #. Write the registers of each tile in use: ``DELAY``, ``XSEL``, ``CARE``
    and ``VALUE``, ``ORPLANE``, ``SEQ_CTRL``, ``SEQ_WINDOW`` and
    ``SEQ_RETRY``, then ``HSEL`` and ``HCTL``.
-#. Write 0xFF to each ``REC_STICKY[t]`` (0x028 + t) to clear stale bits,
-   then write the enable mask to each ``REC_ENABLE[t]``.
+#. Write 0xFF to each ``REC_STICKY[t]`` (0x028 + t) to clear stale bits.
+   On release 1.1, write the holdoff to ``REC_HOLDOFF`` (0x030). Then write
+   the enable mask to each ``REC_ENABLE[t]``. No request loads the holdoff
+   counter while ``REC_ENABLE`` is 0, so the first request of the new
+   signature already uses the new holdoff.
 
 Every frame of the load must come back with ``ACCEPTED`` set. A frame that
 comes back with it clear was not executed, because the tiles were not up or
