@@ -63,29 +63,30 @@ handoff-1.0:
 # the project's own checks. Every step runs, and the target fails at the end
 # if any step failed, so that one run lists all the open work. The tile's
 # sign-off run needs only the tile and runs beside the top's flow, at 4 jobs
-# against the top's 10 threads (output in build/signoff/dtf_tile.log); the
-# checks after the top's sign-off read both runs and start once both ended.
+# against the top's 10 threads (output in build/signoff/dtf_tile.log). The
+# top's sign-off reads the tile's report, so it waits for that run: where
+# the top's stages are kept, it would otherwise start at once and find no
+# report (power, ir and levels).
 SIGNOFF_TILE_JOBS ?= 4
-# The top's sign-off run starts once the top's flow has ended, by when the
-# tile's has ended too, so it takes twelve jobs.
 SIGNOFF_TOP_JOBS ?= 12
 # The netlist checks are single simulations and timing runs of up to
 # NETLIST_THREADS (4) threads each, run three at a time.
 NETLIST_JOBS ?= 3
 # Release 1.1 starts from the released top once its sign-off has passed:
 # the ECO stage, its own sign-off, and the project's checks on its netlist.
-signoff_top_steps := \
-  "$(MAKE) top-final top-handoff" \
+signoff_steps := \
   "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top" \
   "$(MAKE) holdoff-final holdoff-handoff" \
-  "signoff run signoff/dtf_top_holdoff.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_holdoff"
-signoff_steps := \
+  "signoff run signoff/dtf_top_holdoff.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_holdoff" \
   "$(MAKE) handoff" \
   "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
   "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
   "$(MAKE) check-floorplan-faults check-floorplan-faults-top" \
   "$(MAKE) -k -j $(NETLIST_JOBS) netlist-checks" \
-  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-faults"
+  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-faults" \
+  "$(MAKE) holdoff-start-faults" \
+  "$(MAKE) holdoff-checks" \
+  "$(MAKE) holdoff-faults"
 
 signoff:
 	@failed=0; \
@@ -95,10 +96,8 @@ signoff:
 	mkdir -p build/signoff; \
 	signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dtf_tile > build/signoff/dtf_tile.log 2>&1 & \
 	tile_signoff=$$!; \
-	for step in $(signoff_top_steps); do \
-	  echo "=== $$step"; \
-	  eval "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
-	done; \
+	echo "=== $(MAKE) top-final top-handoff"; \
+	$(MAKE) top-final top-handoff || { echo "FAILED: top-final top-handoff"; failed=$$((failed + 1)); }; \
 	wait $$tile_signoff || { echo "FAILED: signoff run signoff/dtf_tile.toml"; failed=$$((failed + 1)); }; \
 	tail -n 40 build/signoff/dtf_tile.log; \
 	for step in $(signoff_steps); do \

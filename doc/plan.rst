@@ -549,7 +549,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the flush holdoff (``REC_HOLDOFF`` and ``REVISION``,
-Jackrabbit-DTF interface specification, Flush holdoff) to the released top as
+Interface specification, Flush holdoff) to the released top as
 an ECO on its routed database. The tile, its views and its GDS are release
 1.0's. The released ``rtl/``, ``model/``, ``tb/`` and ``design.json`` stay
 as they are, so ``make`` still builds release 1.0, and the change lives in

@@ -64,18 +64,20 @@ bist-netlist: $(call netlist_input,$(TOP_NETLIST))
 # with the tile's view (flat_sdc.tcl), so that port budgets keep the reference
 # register that sign-off takes over the top's own registers.
 FLAT_SDC ?= sdc/dtf_top/func.sdc
-flat_spef = $(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef)
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/dtf_top
+TILE_SIGNOFF ?= $(SIGNOFF_OUT)/dtf_tile
+flat_spef = $(wildcard $(1)/parasitics/$(2).spef)
 # Sign-off names its parasitics by its own corners.
 flat_rc_slow := SS
 flat_rc_fast := FF
 flat_libs = $(call tile_libs,$(1)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 flat_sdc = FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TILE_VIEW=$(TILE_VIEWS)/dtf_tile_$(1).lib \
-	FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(flat_rc_$(1)))" FLAT_SDC=$(4) \
+	FLAT_TOP_NETLIST=$(3) FLAT_TOP_SPEF="$(call flat_spef,$(TOP_SIGNOFF),$(flat_rc_$(1)))" FLAT_SDC=$(4) \
 	FLAT_SDC_OUT=$(or $(5),$(NETLIST_WORK)/flat_$(1).sdc) \
 	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_sdc.tcl
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
 	FLAT_TOP_NETLIST=$(3) FLAT_TILE_NETLIST=$(4) FLAT_SDC=$(or $(5),$(NETLIST_WORK)/flat_$(1).sdc) \
-	FLAT_TOP_SPEF="$(call flat_spef,dtf_top,$(flat_rc_$(1)))" FLAT_TILE_SPEF="$(call flat_spef,dtf_tile,$(flat_rc_$(1)))" \
+	FLAT_TOP_SPEF="$(call flat_spef,$(TOP_SIGNOFF),$(flat_rc_$(1)))" FLAT_TILE_SPEF="$(call flat_spef,$(TILE_SIGNOFF),$(flat_rc_$(1)))" \
 	timeout $(NETLIST_TIMEOUT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 flat-timing: flat-timing-slow flat-timing-fast
@@ -174,3 +176,46 @@ flat-timing-faults: $(call netlist_input,$(TOP_NETLIST)) $(call netlist_input,$(
 	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(TILE_NETLIST),$(FAULT_WORK)/flat_300ps.sdc),$(FAULT_WORK)/flat_timing_300ps,setup_slow)
 	@$(call expect_fail,$(call flat_timing,slow,WC,$(TOP_NETLIST),$(FAULT_WORK)/tile_missing.v,$(FAULT_WORK)/flat_slow.sdc),$(FAULT_WORK)/flat_timing_tile_missing,inputs)
 	@$(call expect_fail,$(subst $(TILE_VIEWS)/dtf_tile_slow.lib,$(FAULT_WORK)/dtf_tile_slow_missing.lib,$(call flat_sdc,slow,WC,$(TOP_NETLIST),$(FLAT_SDC),$(FAULT_WORK)/flat_nothing.sdc)),$(FAULT_WORK)/flat_sdc_view_missing,flat_sdc)
+
+# RELEASE 1.1
+# The top's checks of release 1.0, run on the flush holdoff ECO's top with
+# release 1.0's tile and written to folders of their own. The netlist, SPEF
+# and power come from the ECO's sign-off run, and the floorplan check reads
+# the ECO's final database. The tile's own checks are not repeated, because
+# the ECO leaves the tile as it is.
+HOLDOFF_CHECK_SIGNOFF ?= build/signoff/dtf_top_holdoff
+HOLDOFF_CHECK_ODB ?= build/dtf_top/results/asap7/dtf_top/holdoff/6_final.odb
+HOLDOFF_NETLIST_WORK ?= build/netlist_holdoff
+RELEASED_TOP_NETLIST ?= $(SIGNOFF_OUT)/dtf_top/layout/final.v
+holdoff_netlist = $(HOLDOFF_CHECK_SIGNOFF)/layout/final.v
+
+# The top netlist is named outright. Left to netlist_of, a missing 1.1
+# netlist would be replaced by one written from release 1.0's database.
+holdoff_variables = NETLIST_WORK=$(HOLDOFF_NETLIST_WORK) TOP_NETLIST=$(holdoff_netlist) \
+	TOP_SIGNOFF=$(HOLDOFF_CHECK_SIGNOFF) IR_TOP_SIGNOFF=$(HOLDOFF_CHECK_SIGNOFF) \
+	TOP_CHECK_ODB=$(HOLDOFF_CHECK_ODB) TOP_SCAN=stitched
+
+.PHONY: holdoff-checks holdoff-scan-chains holdoff-faults
+holdoff-checks:
+	$(MAKE) --no-print-directory -k -j $(NETLIST_JOBS) --output-sync=target $(holdoff_variables) \
+	  check-floorplan-top ir-peak holdoff-scan-chains power-down scan-shift-top xprop bist-netlist flat-timing
+
+# HOLDOFF REGISTERS IN THE CHAINS
+holdoff-scan-chains: $(call netlist_input,$(TILE_NETLIST))
+	python3 scripts/holdoff_chains.py --netlist $(holdoff_netlist) --released $(RELEASED_TOP_NETLIST) \
+	  --tile-netlist $(TILE_NETLIST)
+
+# HOLDOFF FAULTS
+# The faults above test the check scripts, which release 1.1 leaves as they
+# are, so they are not run again on its netlist. These two test that the
+# checks see the ECO's own cells: a holdoff register left as the synthesis's
+# plain flop and stitched around, and a holdoff counter bit that never
+# leaves X.
+HOLDOFF_FAULT_WORK = $(HOLDOFF_NETLIST_WORK)/faults
+
+holdoff-faults: $(call netlist_input,$(TILE_NETLIST))
+	mkdir -p $(HOLDOFF_FAULT_WORK)
+	python3 scripts/holdoff_faults.py $(holdoff_netlist) $(HOLDOFF_FAULT_WORK)
+	@$(call expect_fail,python3 scripts/holdoff_chains.py --netlist $(HOLDOFF_FAULT_WORK)/top_holdoff_plain.v \
+	  --released $(RELEASED_TOP_NETLIST) --tile-netlist $(TILE_NETLIST),$(HOLDOFF_FAULT_WORK)/holdoff_plain,registers)
+	@$(call expect_fail,$(call power_down_fault,load_tile0,$(HOLDOFF_FAULT_WORK)/top_holdoff_open.v,$(TILE_NETLIST),$(HOLDOFF_FAULT_WORK)/power_down_holdoff_open),$(HOLDOFF_FAULT_WORK)/power_down_holdoff_open,(flush|top_outputs))
