@@ -16,6 +16,12 @@ typical corner (55.1 ps against 60 ps), and the static drop is within 2.0%
 on each rail. The figures below come from that run unless they name
 another.
 
+Release 1.1 adds the flush holdoff as an ECO on the released top (release
+note 1.1). Its pins, pin order, outline, supplies, bumps, clocks and port
+budgets are those of release 1.0, and its own sign-off passes in all three
+modes (record ``dtf_top_holdoff``). Where the two releases differ, the
+notes below say so.
+
 Placement and pins
 ------------------
 
@@ -303,6 +309,9 @@ Scan
 The chain lengths are those that ``make scan-shift`` shifted through the
 final netlists in ``make signoff`` at 9cbeec0: 4,305 flops on chains 0 to 6,
 4,302 on chain 7 and 457 on chain 8.
+In release 1.1 the sixteen holdoff registers sit in chain 2, which then
+runs through 185 of the top's own registers and 4,321 flops in all
+(``make holdoff-checks``).
 
 Chip ring
 ---------
@@ -362,7 +371,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds each level's views and collects them with both
-databases and the UPF under ``build/handoff/``. It fails when any of the 25
+databases and the UPF under ``build/handoff/``, with release 1.1's top and
+release 1.0's tile. ``make handoff-1.0`` collects release 1.0's top in the
+same form under ``build/handoff-1.0/``. It fails when any of the 25
 files is missing or empty, and writes a ``MANIFEST`` with the SHA-256 of
 each file.
 

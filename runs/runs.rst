@@ -340,3 +340,15 @@ Top (``dtf_top``)
      - 0 router violations, sign-off routing and DRC pass
      - figures equal to the release run's, 93.98 mW and VDD drop 1.58%,
        both estimates
+   * - ``dtf_top_holdoff``, release 1.1 ECO on the released top
+     - 3790c55 with ``eco/flush_holdoff/rtl.patch``, tile views of release
+       1.0
+     - 109 cells joined to the released ``6_final.odb`` (0 moved, 797 nets
+       routed again), 3 Vt swaps, no clock-window swap, SIGNOFF PASS of
+       ``dtf_top_holdoff`` in all three modes
+     - +8.8
+     - 0
+     - +6.3
+     - not run (ECO routing only)
+     - 0 router violations, sign-off routing and DRC pass
+     - 959 x 104 um die, 94.00 mW and VDD drop 1.58%, both estimates

@@ -22,6 +22,18 @@ timing with all eight tile netlists and the project's own checks on the
 final netlists and databases. The figures below come from that run, the
 release run (record `runs/dtf_release.rst`), unless a row names another.
 
+**Release 1.1** adds the flush holdoff (`REC_HOLDOFF` at 0x030, `REVISION`
+at 0x002; release note `doc/release_1.1.rst`). It is delivered as an ECO on
+release 1.0's routed top: the released `rtl/`, `model/`, `tb/` and
+`design.json` are unchanged and locked, the 1.1 changes are patches in
+`eco/flush_holdoff/`, and the ECO stage joins 109 cells to the released
+top's database with no start cell moved. Its own sign-off configuration,
+`signoff/dtf_top_holdoff.toml`, ends in SIGNOFF PASS with 30 checks in all
+three modes, `equiv` and `frozen` included (record `runs/dtf_top_holdoff.rst`).
+The tile is release 1.0's.
+
+![Release 1.1's new cells (orange) at the west end](runs/dtf_top_holdoff.png)
+
 ## Targets
 
 | Target | Specification | Measured | Run |
@@ -55,6 +67,9 @@ release run (record `runs/dtf_release.rst`), unless a row names another.
 | Four-state simulation of the final top | control outputs known after reset | pass | release run, `make xprop` |
 | Power-down simulation | every top output known, clamps closed, ring bypassed, full signature load | pass on the final netlists | release run, `make power-down` |
 | Memory BIST on the final netlist | March C- passes, a stuck cell fails it | pass, and the stuck cell sets FAIL_A and FAIL_B | release run, `make bist-netlist`, `make bist-netlist-faults` |
+| Release 1.1 top, sign-off | SIGNOFF PASS in `func`, `tiles_off`, `shift` | 30 checks; setup +8.8 ps at SS, hold +6.3 ps at FF (SRAM path, estimate), port window 40.2 of 58.8 ps, 94.00 mW and VDD 1.58% (estimates) | `runs/dtf_top_holdoff.rst`, ECO sign-off |
+| Release 1.1 ECO | no start cell moved; cells and nets within the plan's bounds | 0 moved, 109 cells added (at most 109), 797 nets routed again (at most 900) | `runs/dtf_top_holdoff.rst`, sign-off `frozen` and `goals` |
+| Release 1.1 bench and mutants | every run passes; flush latency 7 and 11; 8 snapshots a cycle | 16 of 16, latency 7 and 11 with the holdoff cases in `+test=latency`, 8.0; mutants 28 of 30 and 19 of 20, no survivor in the new logic | `runs/dtf_top_holdoff.rst`, ECO sign-off |
 
 The top's clock reaches its port registers 0.92 ns after the clock pin at
 SS on average (0.70 ns at TT, 0.57 ns at FF), and the tile's own tree adds
@@ -78,11 +93,15 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make handoff` | both levels' databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest |
 | `make netlist-checks`, `make netlist-faults` | scan shift, four-state, power-down and memory BIST simulations and flat timing on the final netlists, and each check's planted faults |
 | `make ir-peak` | both levels' static drop added per rail and held to 3% at 1.25 times the sustained workload's power |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), the hand-off folder, and the project's own checks; 318 minutes on 15 cores in the release run, 187 minutes on the 15-core machine that replaced it |
+| `make holdoff-final`, `make holdoff-handoff` | release 1.1's top: the patched sources and synthesis, the ECO on the released top's `6_final.odb` once its sign-off passed, the released timing stages, GDS and views (top flow variant `holdoff`) |
+| `make holdoff-checks`, `make holdoff-faults` | the project's own checks on release 1.1's netlist and database, and their faults on the ECO's cells |
+| `make handoff-1.0` | the hand-off folder with release 1.0's top, under `build/handoff-1.0` (`make handoff` takes release 1.1's) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each (the tile's beside the top's flow), then release 1.1's ECO stage and its sign-off, the hand-off folder, and the project's own checks on both releases; release 1.0 alone took 318 minutes on 15 cores in the release run, 187 minutes on the 15-core machine that replaced it |
 
 ## Documents
 
-- `doc/release_1.0.rst`: the release note, with each level's result and the open items
+- `doc/release_1.1.rst`, `doc/release_1.0.rst`: the release notes, with each level's result and the open items
+- `eco/flush_holdoff/`: release 1.1's patches, holdoff logic, ECO script and stages
 - `doc/plan.rst`: sizes, floorplan, clocking, power and test, with their derivation
 - `doc/interface.rst`: ports, timing, ring frames, power states, resets and the outcome where requests meet
 - `doc/register_map.rst`: the ring register map of the top and the tiles
