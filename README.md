@@ -112,6 +112,22 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Status
 
+Release 1.1 is built and signed off on its own configuration. `make
+signoff` ran whole in this checkout's `build/`, which holds the clean build
+of 458f5fc: release 1.0's stages were kept by their content stamps, the tile
+and the released top were signed off again (SIGNOFF PASS, 28 and 30 checks,
+with their record checks), the start check accepted the rebuilt top, whose
+SHA-256 equals the repeat run's record, and the ECO's sign-off passed with
+31 checks, its record check included (record `runs/dtf_top_holdoff.rst`,
+with the step results). The ECO's database in that build was made by the
+ECO script run by hand with the stage's settings, and `make` kept it by its
+stamp. Not yet run for 1.1: `make signoff` from a clean checkout with an
+empty `build/`, which rebuilds everything (about four and a half hours on
+15 cores, summed from this session's stage times), and `--release` on the
+ECO configuration. Commit c069fe5, whose flow and design inputs this run
+read (the later commits change documents only), is therefore release 1.1's
+candidate, not yet its release.
+
 Closed: the specification, model, RTL and bench at full size (the RTL is
 frozen), both levels routed to GDS and signed off, and release 1.0.
 `signoff/pending` is empty, and each level's sign-off command also passed
@@ -142,6 +158,13 @@ Open items, each with its figure, are listed in the release note. In short:
   (319.7 of 320 ps) and flat hold at FF (+5 ps).
 - No power-aware tool on this machine reads the UPF. OpenROAD's `read_upf`
   refuses most of it (`doc/integration.rst`, Power intent).
+- Release 1.1's worst hold at FF is +6.3 ps, on the same SRAM data path
+  as 1.0's +10.3 ps (an estimate, record `runs/dtf_top_holdoff.rst`).
+- `duplicates` lists the ECO's neighbour and routing block
+  (`eco/flush_holdoff/eco.tcl`) beside the released hold stage's
+  (`flow/dtf_top/eco_hold.tcl`). They were not merged, because a change to
+  the released stage's script would rebuild release 1.0's top from the hold
+  stage on.
 - Four mutants survive, because no test at the ports was found for them.
   `line_control` reset to 1 in the ring node is only used ANDed with a
   register that resets to 0 in the same stage. A slot written every cycle
