@@ -45,8 +45,17 @@ Sign-off
    * - mutants on the 1.1 RTL
      - 28 of 30, 19 of 20 control, no survivor in the new logic
 
-The released top's own sign-off passes on the database that ``make``
-rebuilt, with its record check, before the ECO starts. That database's
+These figures come from ``make signoff`` run whole in the build of the
+clean run at 458f5fc, at the flow and design inputs of c069fe5, with release
+1.0's stages kept by their content stamps (143 minutes, 0 failed steps,
+record ``dtf_top_holdoff``). In that run the tile's and the released top's
+sign-off passed again, and the project's checks passed on release 1.1's
+netlist and database: scan shift through every chain (chain 2 now 4,321
+flops), four-state, power-down, memory BIST, flat timing (setup +28 ps at
+SS, hold +5 ps at FF), static drop at 1.25 times peak (VDD 1.98%, an
+estimate) and the floorplan checks. The released top's own sign-off passes
+on the database that ``make`` rebuilt, with its record check, before the
+ECO starts. That database's
 SHA-256 equals the one in the record of the repeat run of release 1.0.
 
 Deliverables

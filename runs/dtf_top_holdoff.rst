@@ -138,9 +138,82 @@ further. The joined register-bus nets, routed again whole, reach
 likely cause. The path stays above 0 in every mode and corner, and its
 figure rests on the SRAM's typical-only view.
 
-Not run here
-------------
+The whole target
+----------------
 
-``--release`` was not run on the ECO configuration. A ``make signoff`` from
-a clean checkout with an empty ``build/`` was not run in this session; the
-whole target ran on this build (below).
+``make signoff SIGNOFF_TILE_JOBS=12`` then ran in the same build, at the
+flow and design inputs of c069fe5, from 02:26 UTC on 23 December 2026. The
+tile's sign-off took 12 jobs, since the top's flow beside it was kept by its
+stamps. Release 1.0's stages and the ECO's stages were all kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - UTC
+     - Step
+     - Result
+   * - 02:27 to 02:47
+     - tile's sign-off
+     - ``SIGNOFF PASS dtf_tile: 28 passed``
+   * - 02:47 to 03:09
+     - released top's sign-off on the rebuilt database
+     - ``SIGNOFF PASS dtf_top: 30 passed``, record check 18 of 18
+   * - 03:09
+     - start check, ECO stages kept
+     - ``PASS start``, SHA-256 equal to the repeat run's record
+   * - 03:09 to 03:29
+     - ECO's sign-off
+     - ``SIGNOFF PASS dtf_top_holdoff: 31 passed``, record check 17 of 17,
+       the figures of the table above
+   * - 03:29 to 04:00
+     - hand-off (25 of 25 files, release 1.1's top), ``make ir-peak``,
+       floorplan checks and release 1.0's netlist checks, each with its
+       planted faults
+     - all pass, all faults caught
+   * - 04:00
+     - start check's planted faults
+     - 3 of 3 caught
+   * - 04:00 to 04:29
+     - ``make holdoff-checks``
+     - all pass (below)
+   * - 04:29 to 04:50
+     - ``make holdoff-faults``
+     - both caught: a holdoff register left a plain flop fails the chain
+       check, and an open counter input leaves ``flush_req`` unknown in
+       the power-down load run
+   * - 04:50
+     - end of the target, 143 minutes
+     - ``0 sign-off steps failed``
+
+.. list-table:: Project checks on release 1.1's top with release 1.0's tile
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan chains against 1.0
+     - 1,822 of 1,822 registers scan flops, the 16 holdoff registers on
+       chain 2 (169 to 185 own flops)
+   * - scan shift
+     - 9 chains pass, chain 2 over 4,321 flops
+   * - flat timing, eight tile netlists and SPEF
+     - setup +28 ps at SS and +331 ps at FF, hold +23 ps at SS and +5 ps at FF
+   * - static drop at 1.25 times peak, tile and top added
+     - VDD_TRIG 1.30%, VDD 1.98%, VSS 1.90% against 3% (VDD and VSS
+       estimates)
+   * - floorplan
+     - pass (9.83 um channels, 9.20:1, keep-outs)
+   * - four-state, memory BIST
+     - pass
+   * - power-down (four runs)
+     - pass: full signature loads of tiles 0 and 7, power-down under ring
+       traffic, fall of ``trig_pwr_good``
+
+Not run
+-------
+
+``--release`` was not run on the ECO configuration. ``make signoff`` from a
+clean checkout with an empty ``build/`` was not run for release 1.1. The
+first try of the whole target in this build ran the top's sign-off runs
+beside the tile's, which had emptied its folder, so ``power``, ``ir`` and
+``levels`` found no tile report and both top runs failed. The target now
+waits for the tile's run first, and the run above is the second try.

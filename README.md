@@ -119,7 +119,7 @@ and the released top were signed off again (SIGNOFF PASS, 28 and 30 checks,
 with their record checks), the start check accepted the rebuilt top, whose
 SHA-256 equals the repeat run's record, and the ECO's sign-off passed with
 31 checks, its record check included (record `runs/dtf_top_holdoff.rst`,
-with the step results). The ECO's database in that build was made by the
+with the step results; 143 minutes, 0 failed steps). The ECO's database in that build was made by the
 ECO script run by hand with the stage's settings, and `make` kept it by its
 stamp. Not yet run for 1.1: `make signoff` from a clean checkout with an
 empty `build/`, which rebuilds everything (about four and a half hours on
