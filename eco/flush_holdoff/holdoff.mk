@@ -70,7 +70,9 @@ HOLDOFF_REROUTE_PINS ?=
 # The router's result depends on its thread count, so the edit runs at a
 # fixed eight.
 HOLDOFF_EDIT_CORES := 8
-holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && \
+# The attempts run in a subshell, so that its exit status, not an exit of
+# the recipe's shell, decides whether top_stage writes the stage's stamp.
+holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && ( \
   pins='$(HOLDOFF_REROUTE_PINS)'; \
   for attempt in 1 2 3; do \
     log=$(HOLDOFF_EDIT)/eco_$$attempt.log; \
@@ -86,7 +88,7 @@ holdoff_edit = cd $(ROOT) && mkdir -p $(HOLDOFF_EDIT) $(HOLDOFF_RESULTS) && \
     if [ -z "$$new" ]; then tail -20 $$log; echo "holdoff edit: attempt $$attempt failed ($$log)"; exit 1; fi; \
     echo "holdoff edit: attempt $$attempt stopped on pins without access point: $$new"; \
     pins="$$pins $$new"; \
-  done; exit 1
+  done; exit 1 )
 
 # Every time, whether the edit is kept or made again
 holdoff-start:
