@@ -81,4 +81,5 @@ In addition:
   stage's settings and taken as the stage's output. ``make signoff`` from a
   clean checkout with an empty ``build/``, which would rebuild it, has not
   been run for release 1.1.
-- ``--release`` was not run on the ECO configuration.
+- ``--release`` on the ECO configuration passed (31 checks) on the build
+  above, not yet on one from a clean checkout.

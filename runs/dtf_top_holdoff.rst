@@ -208,10 +208,24 @@ stamps. Release 1.0's stages and the ECO's stages were all kept.
      - pass: full signature loads of tiles 0 and 7, power-down under ring
        traffic, fall of ``trig_pwr_good``
 
+Release bars
+------------
+
+On the same build, after the whole target, the ECO configuration's
+sign-off ran again with ``--release`` in a folder of its own (05:16 to
+06:19 UTC on 23 December, beside another run)::
+
+    signoff run signoff/dtf_top_holdoff.toml --release -j 4 --out build/signoff_release/dtf_top_holdoff
+    SIGNOFF PASS dtf_top_holdoff: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its 114 figures equal those of the run above but for the RTL simulation's
+run time (setup +8.842 ps at SS, hold +6.287 ps at
+FF, 94.002 mW).
+
 Not run
 -------
 
-``--release`` was not run on the ECO configuration. ``make signoff`` from a
+``make signoff`` from a
 clean checkout with an empty ``build/`` was not run for release 1.1. The
 first try of the whole target in this build ran the top's sign-off runs
 beside the tile's, which had emptied its folder, so ``power``, ``ir`` and

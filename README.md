@@ -123,8 +123,8 @@ with the step results; 143 minutes, 0 failed steps). The ECO's database in that 
 ECO script run by hand with the stage's settings, and `make` kept it by its
 stamp. Not yet run for 1.1: `make signoff` from a clean checkout with an
 empty `build/`, which rebuilds everything (about four and a half hours on
-15 cores, summed from this session's stage times), and `--release` on the
-ECO configuration. Commit c069fe5, whose flow and design inputs this run
+15 cores, summed from this session's stage times). `--release` on the ECO
+configuration passed on the same build (31 checks). Commit c069fe5, whose flow and design inputs this run
 read (the later commits change documents only), is therefore release 1.1's
 candidate, not yet its release.
 
