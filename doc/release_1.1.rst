@@ -26,7 +26,7 @@ Sign-off
    * - Check
      - Result
    * - verdict, modes ``func``, ``tiles_off``, ``shift``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, also with ``--release``
    * - ``equiv`` against the patched synthesis
      - pass, 6 of 6
    * - ``frozen`` against the released database
@@ -45,11 +45,12 @@ Sign-off
    * - mutants on the 1.1 RTL
      - 28 of 30, 19 of 20 control, no survivor in the new logic
 
-These figures come from ``make signoff`` run whole in the build of the
-clean run at 458f5fc, at the flow and design inputs of c069fe5, with release
-1.0's stages kept by their content stamps (143 minutes, 0 failed steps,
-record ``dtf_top_holdoff``). In that run the tile's and the released top's
-sign-off passed again, and the project's checks passed on release 1.1's
+Release 1.1 is commit ed68d92. These figures come from ``make signoff``
+from a clean checkout of ed68d92 with an empty ``build/`` (record
+``runs/release_1.1.rst``; 266 minutes, 0 failed steps), and equal those of
+the earlier whole-target run (``runs/dtf_top_holdoff.rst``). In that run the
+tile's and the released top's sign-off passed (28 and 30 checks), and the
+project's checks passed on release 1.1's
 netlist and database: scan shift through every chain (chain 2 now 4,321
 flops), four-state, power-down, memory BIST, flat timing (setup +28 ps at
 SS, hold +5 ps at FF), static drop at 1.25 times peak (VDD 1.98%, an
@@ -77,9 +78,5 @@ In addition:
 
 - The top's worst hold at FF fell from +10.3 ps to +6.3 ps on the same
   SRAM data path, which rests on the SRAM's typical-only view.
-- The ECO's database was made by the ECO script run by hand with the
-  stage's settings and taken as the stage's output. ``make signoff`` from a
-  clean checkout with an empty ``build/``, which would rebuild it, has not
-  been run for release 1.1.
-- ``--release`` on the ECO configuration passed (31 checks) on the build
-  above, not yet on one from a clean checkout.
+- The ECO's source edits are patches on the locked 1.0 files; a change to
+  those files needs the patches to apply again without fuzz.

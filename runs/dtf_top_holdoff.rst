@@ -222,12 +222,13 @@ Its 114 figures equal those of the run above but for the RTL simulation's
 run time (setup +8.842 ps at SS, hold +6.287 ps at
 FF, 94.002 mW).
 
-Not run
--------
+Clean checkout
+--------------
 
-``make signoff`` from a
-clean checkout with an empty ``build/`` was not run for release 1.1. The
-first try of the whole target in this build ran the top's sign-off runs
+``make signoff`` from a clean checkout of ed68d92 with an empty ``build/``
+then rebuilt both releases and passed, with the same figures and an ECO
+database equal byte for byte to this run's (record ``runs/release_1.1.rst``).
+The first try of the whole target in this build ran the top's sign-off runs
 beside the tile's, which had emptied its folder, so ``power``, ``ir`` and
 ``levels`` found no tile report and both top runs failed. The target now
 waits for the tile's run first, and the run above is the second try.

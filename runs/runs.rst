@@ -158,6 +158,16 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - figures equal to the release run's, 9.40 mW
+   * - ``release_1.1``, ``make signoff`` at ed68d92 (release 1.1)
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS, and again with
+       ``--release``
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - database, netlist and views equal to the repeat run's, 9.40 mW
 
 Top (``dtf_top``)
 -----------------
@@ -352,3 +362,15 @@ Top (``dtf_top``)
      - not run (ECO routing only)
      - 0 router violations, sign-off routing and DRC pass
      - 959 x 104 um die, 94.00 mW and VDD drop 1.58%, both estimates
+   * - ``release_1.1``, ``make signoff`` at ed68d92 (release 1.1)
+     - 3790c55 with ``eco/flush_holdoff/rtl.patch``, tile views of the same
+       run
+     - the whole flow from an empty ``build/``, released top and ECO
+       SIGNOFF PASS in all three modes, and again with ``--release``
+     - +8.8
+     - 0
+     - +6.3
+     - not run (ECO routing only)
+     - 0 router violations, sign-off routing and DRC pass
+     - ECO database equal to ``dtf_top_holdoff``'s, 94.00 mW and VDD drop
+       1.58%, both estimates

@@ -28,8 +28,9 @@ release 1.0's routed top: the released `rtl/`, `model/`, `tb/` and
 `design.json` are unchanged and locked, the 1.1 changes are patches in
 `eco/flush_holdoff/`, and the ECO stage joins 109 cells to the released
 top's database with no start cell moved. Its own sign-off configuration,
-`signoff/dtf_top_holdoff.toml`, ends in SIGNOFF PASS with 30 checks in all
-three modes, `equiv` and `frozen` included (record `runs/dtf_top_holdoff.rst`).
+`signoff/dtf_top_holdoff.toml`, ends in SIGNOFF PASS with 31 checks in all
+three modes, `equiv` and `frozen` included (records `runs/dtf_top_holdoff.rst`
+and `runs/release_1.1.rst`).
 The tile is release 1.0's.
 
 ![Release 1.1's new cells (orange) at the west end](runs/dtf_top_holdoff.png)
@@ -112,21 +113,17 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Status
 
-Release 1.1 is built and signed off on its own configuration. `make
-signoff` ran whole in this checkout's `build/`, which holds the clean build
-of 458f5fc: release 1.0's stages were kept by their content stamps, the tile
-and the released top were signed off again (SIGNOFF PASS, 28 and 30 checks,
-with their record checks), the start check accepted the rebuilt top, whose
-SHA-256 equals the repeat run's record, and the ECO's sign-off passed with
-31 checks, its record check included (record `runs/dtf_top_holdoff.rst`,
-with the step results; 143 minutes, 0 failed steps). The ECO's database in that build was made by the
-ECO script run by hand with the stage's settings, and `make` kept it by its
-stamp. Not yet run for 1.1: `make signoff` from a clean checkout with an
-empty `build/`, which rebuilds everything (about four and a half hours on
-15 cores, summed from this session's stage times). `--release` on the ECO
-configuration passed on the same build (31 checks). Commit c069fe5, whose flow and design inputs this run
-read (the later commits change documents only), is therefore release 1.1's
-candidate, not yet its release.
+**Release 1.1 is commit ed68d92.** One `make signoff` from a clean
+checkout of ed68d92 with an empty `build/` (23 December 2026, 266 minutes on
+15 cores, 0 failed steps; record `runs/release_1.1.rst`) built release 1.0
+at both levels, signed off the tile (SIGNOFF PASS, 28 checks) and the
+released top (30), whose database has the SHA-256 of the repeat run's
+record, then ran the ECO stage (109 cells added, 0 moved, 792 nets routed
+again) and its sign-off, SIGNOFF PASS with 31 checks in `func`,
+`tiles_off` and `shift`, `equiv` and `frozen` included, and the project's
+own checks on both releases with all planted faults caught. All three
+configurations then passed `--release` on that build. Its sign-off figures
+equal those of the earlier whole-target run (`runs/dtf_top_holdoff.rst`).
 
 Closed: the specification, model, RTL and bench at full size (the RTL is
 frozen), both levels routed to GDS and signed off, and release 1.0.
