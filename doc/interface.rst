@@ -590,7 +590,8 @@ The capture controller keeps a 256-entry circular history. An entry is 128
 bits: SRAM A holds the 64 condition bits at E6 and SRAM B holds the 32
 westbound link bits at the west end in the same cycle (bits 63:32) and the
 32-bit timestamp of that cycle (bits 31:0). The timestamp counts ``fab_clk``
-cycles from the end of ``fab_rst_n``.
+cycles. It is 0 in the cycle after the last ``fab_clk`` edge at which
+``fab_rst_n`` acts (the second edge after the pin rises).
 
 - ``CAP_CTRL.ARM`` clears the write pointer, ``WRAPPED``, ``TRIGGERED`` and
   ``DONE``, and starts capture: one entry is written every cycle at the write
@@ -598,7 +599,8 @@ cycles from the end of ``fab_rst_n``.
   ``WRAPPED``.
 - Capture triggers in the first cycle in which a condition bit at E6 is set
   in ``CAP_TRIG``. The trigger entry is written, then ``CAP_POST`` more
-  entries, and capture stops with ``DONE`` set.
+  entries, and capture stops with ``DONE`` set. ``CAP_POST`` is read at the
+  trigger, from the value it holds in the cycle after the match.
 - ``CAP_CTRL.READ`` starts a read-out of the written entries, oldest first:
   from the write pointer to 255 and then 0 to the write pointer less one when
   ``WRAPPED`` is set, else from 0 to the write pointer less one. A read-out
@@ -625,18 +627,28 @@ by ``cap_last``:
   hold register at the abort, is sent with ``cap_last``.
 
 The SRAMs are free two cycles after the abort, whatever ``cap_ready`` does.
-``CAP_STATUS.ABORTED`` is set, and the receiver must discard an aborted
-read-out. ``CAP_CTRL.ABORT`` with capture running stops it, with ``DONE``
-set.
+An ``ARM`` or ``BIST_CTRL.START`` written after the abort then starts at
+once, while a ``READ`` is held until ``cap_last`` is taken.
+``CAP_STATUS.ABORTED`` is set by the first abort of a read-out, and only
+while a read-out runs, up to the transfer of ``cap_last``. The receiver must
+discard an aborted read-out. ``CAP_CTRL.ABORT`` with capture running stops
+it, with ``DONE`` set.
 
 SRAM users
 ~~~~~~~~~~
 
 Capture, read-out and BIST share the two single-port SRAMs. One arbiter
 starts each of them only when the other two are idle. A request that arrives
-while another user is active is held, shown as ``CAP_STATUS.PENDING``, and
-started when all are idle, in the order read-out, BIST, capture. An abort
-cancels every held request.
+while another user is active is held, shown as ``CAP_STATUS.PENDING``. Held
+requests start one at a time in the order read-out, BIST, capture, each in
+the first cycle in which the SRAMs are free, and a ``READ`` after an abort
+once ``cap_last`` is taken. An abort cancels every held request. Requests in
+the same write as the abort are new ones and are not cancelled.
+
+The first entry of a capture holds the conditions at E6 of the cycle in which
+capture starts. For an ``ARM`` with the SRAMs free, that is the cycle in
+which the write takes effect, and for an ``ARM`` during capture the cycle
+before.
 
 .. list-table:: Requests that meet on the SRAMs
    :header-rows: 1
@@ -645,14 +657,20 @@ cancels every held request.
      - Request
      - Outcome
    * - capture
+     - ``ARM``
+     - capture restarts at once
+   * - capture
      - ``READ``
-     - held until capture is done (trigger and post count, or abort)
+     - held until capture is done (trigger and post count). An abort cancels it
    * - capture
      - ``BIST_CTRL.START``
      - held until capture is done
    * - read-out
      - ``ARM``
      - held, starts after ``cap_last`` is taken, and then overwrites the history
+   * - read-out
+     - ``READ``
+     - held, and a second read-out follows once ``cap_last`` is taken
    * - read-out
      - ``BIST_CTRL.START``
      - held until the read-out ends
@@ -661,7 +679,8 @@ cancels every held request.
      - read-out closed as above, SRAMs free within two cycles
    * - BIST
      - ``ARM`` or ``READ``
-     - held until BIST ends. BIST leaves the history empty (write pointer 0, ``WRAPPED`` clear)
+     - held until BIST ends. BIST leaves the history empty (write pointer 0,
+       ``WRAPPED`` clear, ``TRIGGERED`` and ``DONE`` unchanged)
    * - BIST
      - ``ABORT``
      - cancels held requests, BIST runs to its end
@@ -712,6 +731,9 @@ its own slots, with:
   in reset, the tiles in a power transition, ``UNIT`` 9 to 15, or a tile that
   is off.
 
+In both cases ``UNIT``, ``WRITE``, ``CTL`` bits 5:4 and the address leave as
+they arrived.
+
 Bytes outside frames pass unchanged. A frame whose ``ring_rx_frame`` falls
 before its fifth byte passes with its hop count updated and is never
 executed. ``ring_tx_`` has one source, the ``ring_clk`` side, so no reset or
@@ -720,7 +742,10 @@ power change can shift a frame of another node.
 D covers the worst internal round trip: about 6 cycles to collect the frame,
 3 ``fab_clk``-side synchronizer cycles, 30 ``fab_clk`` cycles of internal ring
 at 1.176 ns, and 3 cycles back into ``ring_clk``, with the rest as margin.
-It holds for a ``fab_clk`` period of 2 ns or less.
+It holds for a ``fab_clk`` period of 2 ns or less. A frame is executed after
+the ``ring_clk`` edge that takes its ``DATA`` byte and before the edge that
+sends its ``CTL`` byte on ``ring_tx_``, and every write to a top register
+takes effect at the same point of its frame's passage.
 
 Internal ring
 ~~~~~~~~~~~~~
@@ -838,10 +863,11 @@ acts on the fall, and the clamps of tile t close t+1 cycles after that edge.
 A fall in power-up steps 3 to 5 leads straight to power-down step 2, because
 the clamps are still closed and the bypass is in. A fall in step 6 leads to
 power-down step 1 with the quiesce already on (32 cycles), and a fall with
-the tiles up to power-down step 1 from its start (33 cycles). If ``ON`` is
-still set, ``PWR_STATUS.FAULT`` is set and ``ON`` is cleared, so software
-must request the tiles again, which repeats the full power-up with tile
-reset.
+the tiles up to power-down step 1 from its start (33 cycles). A fall acted on
+at the edge that would enter the next step is handled as a fall in the step
+before that edge. If ``ON`` is still set, ``PWR_STATUS.FAULT`` is set and
+``ON`` is cleared, so software must request the tiles again, which repeats
+the full power-up with tile reset.
 
 While the clamps are closed every tile output reads 0 at the top: no
 condition, no hub drive, no ring word and no scan data.
