@@ -12,6 +12,7 @@ all: signoff
 -include scripts/checks.mk
 -include scripts/netlist.mk
 -include eco/flush_holdoff/holdoff.mk
+-include eco/ring_answer/answer.mk
 
 # CI
 test:
@@ -23,8 +24,9 @@ test:
 # folder is emptied first, so a view that a level failed to write is missing
 # rather than left over from an earlier build.
 HANDOFF := build/handoff
-# Release 1.1 is the ECO's top (the "holdoff" variant) with release 1.0's
-# tile; handoff-1.0 collects the released top instead, into its own folder.
+# The hand-off is the top laid out from release 1.1 with the ring answer
+# mend (build/dtf_top_answer) and release 1.0's tile. handoff-1.0 and
+# handoff-1.1 collect the earlier tops into folders of their own.
 handoff_files = \
   $(TILE_RESULTS)/6_final.odb:dtf_tile/dtf_tile.odb \
   $(foreach name,dtf_tile.gds dtf_tile.lef dtf_tile.v \
@@ -47,11 +49,16 @@ collect_handoff = \
 	echo "$(1): $$(wc -l < MANIFEST) of $(words $(2)) files, $$missing missing or empty"; \
 	test $$missing -eq 0
 
-.PHONY: handoff-1.0
+.PHONY: handoff-1.0 handoff-1.1
 handoff:
 	$(MAKE) tile-handoff
+	$(MAKE) answer-handoff
+	@$(call collect_handoff,$(HANDOFF),$(call handoff_files,$(ANSWER_RESULTS),$(ANSWER_HANDOFF)))
+
+handoff-1.1:
+	$(MAKE) tile-handoff
 	$(MAKE) holdoff-handoff
-	@$(call collect_handoff,$(HANDOFF),$(call handoff_files,$(HOLDOFF_RESULTS),$(HOLDOFF_HANDOFF)))
+	@$(call collect_handoff,$(HANDOFF)-1.1,$(call handoff_files,$(HOLDOFF_RESULTS),$(HOLDOFF_HANDOFF)))
 
 handoff-1.0:
 	$(MAKE) tile-handoff
@@ -59,45 +66,35 @@ handoff-1.0:
 	@$(call collect_handoff,$(HANDOFF)-1.0,$(call handoff_files,$(TOP_RESULTS),$(TOP_HANDOFF)))
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks. Every step runs, and the target fails at the end
-# if any step failed, so that one run lists all the open work. The tile's
-# sign-off run needs only the tile and runs beside the top's flow, at 4 jobs
-# against the top's 10 threads (output in build/signoff/dtf_tile.log). The
-# top's sign-off reads the tile's report, so it waits for that run: where
-# the top's stages are kept, it would otherwise start at once and find no
-# report (power, ir and levels).
+# Every level from a clean checkout to GDS, the sign-off command on the tile
+# and on the top that is handed off, and the project's own checks. Every step
+# runs, and the target fails at the end if any step failed, so that one run
+# lists all the open work. The tile's sign-off run needs only the tile and
+# runs beside the tops' flows, at 4 jobs (output in build/signoff/dtf_tile.log).
+# Release 1.0's top is laid out too, because the new top keeps its abstract
+# ([frozen] in signoff/dtf_top_answer.toml). The two top flows run side by
+# side at their fixed ten threads.
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 # The netlist checks are single simulations and timing runs of up to
 # NETLIST_THREADS (4) threads each, run three at a time.
 NETLIST_JOBS ?= 3
-# Release 1.1 starts from the released top once its sign-off has passed:
-# the ECO stage, its own sign-off, and the project's checks on its netlist.
 signoff_steps := \
-  "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top" \
-  "$(MAKE) holdoff-final holdoff-handoff" \
-  "signoff run signoff/dtf_top_holdoff.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_holdoff" \
+  "signoff run signoff/dtf_top_answer.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_answer" \
   "$(MAKE) handoff" \
-  "$(MAKE) ir-peak ir-peak-faults IR_TOP_SIGNOFF=build/signoff/dtf_top" \
-  "$(MAKE) check-floorplan TILE_SCAN=stitched TOP_SCAN=stitched" \
-  "$(MAKE) check-floorplan-faults check-floorplan-faults-top" \
-  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-checks" \
-  "$(MAKE) -k -j $(NETLIST_JOBS) netlist-faults" \
-  "$(MAKE) holdoff-start-faults" \
-  "$(MAKE) holdoff-checks" \
-  "$(MAKE) holdoff-faults"
+  "$(MAKE) answer-checks" \
+  "$(MAKE) answer-faults"
 
 signoff:
 	@failed=0; \
 	echo "=== $(MAKE) tile-final tile-handoff"; \
 	$(MAKE) tile-final tile-handoff || { echo "FAILED: tile-final tile-handoff"; failed=$$((failed + 1)); }; \
-	echo "=== signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) (beside the top)"; \
+	echo "=== signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) (beside the tops)"; \
 	mkdir -p build/signoff; \
 	signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dtf_tile > build/signoff/dtf_tile.log 2>&1 & \
 	tile_signoff=$$!; \
-	echo "=== $(MAKE) top-final top-handoff"; \
-	$(MAKE) top-final top-handoff || { echo "FAILED: top-final top-handoff"; failed=$$((failed + 1)); }; \
+	echo "=== $(MAKE) -j 2 top-final answer-handoff"; \
+	$(MAKE) -j 2 top-final answer-handoff || { echo "FAILED: top-final answer-handoff"; failed=$$((failed + 1)); }; \
 	wait $$tile_signoff || { echo "FAILED: signoff run signoff/dtf_tile.toml"; failed=$$((failed + 1)); }; \
 	tail -n 40 build/signoff/dtf_tile.log; \
 	for step in $(signoff_steps); do \

@@ -10,12 +10,14 @@ sequencer. This document gives what is seen at the ports and in the registers,
 fully enough to verify the design from it. The register addresses are in
 the Ring register map.
 
-This specification describes release 1.1. It differs from release 1.0 only
-in the flush holdoff of the recovery register (Recovery and flush) and in
-its two top registers, ``REVISION`` and ``REC_HOLDOFF``. A statement that
-names no release holds for both. Release 1.1 is built as an ECO on the
-released top's routed database, and the tile and its views are those of
-release 1.0 (Jackrabbit-DTF implementation plan, Release 1.1).
+This specification describes the top that is handed off: release 1.1 with
+the ring answer mend, laid out again beside release 1.0's tile
+(Jackrabbit-DTF implementation plan, Ring answer mend). Release 1.1 differs
+from release 1.0 in the flush holdoff of the recovery register (Recovery and
+flush) and in its two top registers, ``REVISION`` and ``REC_HOLDOFF``. The
+mend changes only when the ring node executes a frame for the top and which
+frames it answers as accepted (Chip ring, Internal ring), and ``REVISION``
+still reads 0x11. A statement that names no release holds for all three.
 
 Cycle numbers count ``fab_clk`` rising edges. "Edge E\ *n*" is the *n*-th
 ``fab_clk`` edge after the cycle in which a tap is present at the port.
@@ -728,8 +730,9 @@ its own slots, with:
 - ``ACCEPTED`` set and, for a read, ``DATA`` replaced by the register value,
   when the fabric executed it;
 - ``ACCEPTED`` clear and ``DATA`` unchanged otherwise: the ``fab_clk`` side
-  in reset, the tiles in a power transition, ``UNIT`` 9 to 15, or a tile that
-  is off.
+  in reset, the tiles in a power transition, ``UNIT`` 9 to 15, a tile that
+  is off, or a frame still in the internal ring when the sequencer acts on a
+  fall of ``trig_pwr_good`` with ``ON`` set.
 
 In both cases ``UNIT``, ``WRITE``, ``CTL`` bits 5:4 and the address leave as
 they arrived.
@@ -745,7 +748,8 @@ at 1.176 ns, and 3 cycles back into ``ring_clk``, with the rest as margin.
 It holds for a ``fab_clk`` period of 2 ns or less. A frame is executed after
 the ``ring_clk`` edge that takes its ``DATA`` byte and before the edge that
 sends its ``CTL`` byte on ``ring_tx_``, and every write to a top register
-takes effect at the same point of its frame's passage.
+takes effect at the same point of its frame's passage: the ``fab_clk`` edge
+after its ``DATA`` word comes back from the internal ring.
 
 Internal ring
 ~~~~~~~~~~~~~
@@ -754,14 +758,28 @@ Inside, the ``fab_clk`` side of the ring node sends each frame for the
 fabric as four 10-bit words (valid, frame, data): ``CTL``, ``ADDR_HI``,
 ``ADDR_LO``, ``DATA``, in four consecutive cycles, with frame set on the
 ``CTL`` word only. It starts a frame only when all four bytes have crossed
-into ``fab_clk``, so the internal ring never holds part of a frame. A frame
-for the top (``UNIT`` 0) is executed by the ring node as the frame is sent.
-Inside, ``CTL`` bits 5:4 carry the low two bits of the frame's sequence
-number, which every position passes unchanged. At most two frames are in the
-internal ring at once (a frame arrives at most every 21 ``fab_clk`` cycles and
-its transit is at most 29), so the ring node can match each returning frame to
-its own answer even when a frame is lost inside a tile because the clamps
-closed on a power fault.
+into ``fab_clk``, so the internal ring never holds part of a frame. Inside,
+``CTL`` bit 6 is clear when the frame is sent, and bits 5:4 carry the low two
+bits of the frame's sequence number, which every position passes unchanged.
+The node keeps a list of up to four frames in flight and matches each
+returning frame to the oldest entry with the same two bits. At most two
+frames are in the internal ring at once at 1.176 ns, and three at 2 ns.
+
+A frame for the top (``UNIT`` 0) goes round the internal ring like any
+other and is executed by the ring node when it comes back whole and its
+answer is taken: a read returns the register's value in the answer, and a
+write takes effect at the next edge, with the address and data of the
+returned words. So a frame for the top is executed in the order of the chip
+ring, after every frame before it, with the tiles up or bypassed. When the
+clamps close on a power fault, the words inside the tile positions are
+dropped, and a frame that does not come back whole is never executed. When
+the sequencer acts on a fall of ``trig_pwr_good`` with ``ON`` set, no frame
+still in the internal ring is executed at the top or answered, so a write
+sent before the fault (for example a clear of ``PWR_STATUS.FAULT``) cannot
+act after it. Frames that the clamps dropped stay on the list until the
+ring node next reports the internal ring empty in a quiesce (Power states),
+when the list is cleared, so a later frame with the same two bits is never
+matched to one of them.
 
 The words pass tile positions 0 to 7 and two return stages back to the ring
 node. A powered position takes 3 cycles (the tile's ring stop and the
@@ -892,7 +910,7 @@ are undefined before the first reset has acted.
    * - ``fab_rst_n`` alone
      - all ``fab_clk`` logic resets (the registers beside tile t in the (t+1)-th cycle after the west end): tiles powered down at once (clamps closed, bypass in, tile reset, ``trig_pwr_req`` 0), recovery, capture and BIST idle, ``cap_valid`` 0, ``flush_req`` 0, configuration lost. The ``ring_clk`` side keeps passing frames with D cycles of delay and answers the fabric's frames as not accepted.
    * - ``ring_rst_n`` alone
-     - the ring node's ``ring_clk`` side resets. Frames inside its delay line are lost (a frame that had started to leave is cut short), ``ring_tx_frame`` is 0, and arriving bytes are dropped. After the reset the node passes nothing until ``ring_rx_frame`` has been low for a cycle. ``fab_clk`` logic, tile configuration and capture keep running. Frames inside the internal ring complete, and their answers are dropped.
+     - the ring node's ``ring_clk`` side resets. Frames inside its delay line are lost (a frame that had started to leave is cut short), ``ring_tx_frame`` is 0, and arriving bytes are dropped. After the reset the node passes nothing until ``ring_rx_frame`` has been low for a cycle. ``fab_clk`` logic, tile configuration and capture keep running. Frames for a tile inside the internal ring complete at their tile, frames for the top inside it are not executed, and none of them is answered.
    * - either reset, FIFOs
      - each reset is held in its own domain until the other domain has seen it, so both sides of both FIFOs clear together however short the reset is. The node serves frames again only when both sides are out of reset.
    * - first access after a reset
@@ -919,6 +937,8 @@ Requests that meet
      - frames already sent complete before the bypass moves, frames that arrive in the quiesce window are answered not accepted
    * - ``PWR_CTRL`` written during a power transition
      - the new request is acted on when the transition ends
+   * - write to a top register in flight when ``trig_pwr_good`` falls with the tiles up
+     - executed, and answered accepted, if its answer was taken before the sequencer acts on the fall, else not executed and answered not accepted
    * - ``trig_pwr_good`` high before a power-up
      - the sequencer waits for it to go low before raising ``trig_pwr_req``
    * - capture, read-out and BIST

@@ -646,3 +646,79 @@ The ECO sign-off (``signoff/dtf_top_holdoff.toml``) holds these as goals:
   the nets of the new cells' neighbours. The neighbours are about 3.5 cells
   for each new cell with up to two signal nets each, so the bound is
   109 + 43 + 2 x 3.5 x 109, about 915, taken as 900.
+
+Ring answer mend
+----------------
+
+Release 1.1 answered some frames that it had executed with ``ACCEPTED``
+clear, in two ways, and software retries such a frame, so it acted twice:
+
+- The ring node executed a frame for the top as it sent the frame's
+  ``DATA`` word into the internal ring, and took the answer from the frame's
+  return through the tile positions. When the clamps closed on a power
+  fault, the words inside a tile position were dropped, so the frame never
+  returned and left not accepted after its write had been done.
+- The ring side numbers every frame that it pushes into the request FIFO,
+  including frames that the ``fab_clk`` side then discards in a quiesce,
+  while a frame lost in a tile stayed in the ``fab_clk`` side's list of
+  frames in flight. A later frame with the same two low tag bits as a lost
+  one was matched to the lost frame's entry, its answer went to the ring
+  side with the wrong tag, and it left not accepted.
+
+The mend is in the ring node alone (``eco/ring_answer/rtl.patch``):
+
+- A frame for the top travels the internal ring like a frame for a tile,
+  marked in the node's list of frames in flight, and is executed when it
+  comes back whole and its answer is taken. The address comes from the
+  returning ``ADDR_HI`` and ``ADDR_LO`` words, a write takes its data from
+  the returning ``DATA`` word and takes effect at the next edge, and a read
+  returns the register's value in the answer. A frame that the clamps drop
+  is therefore never executed, and its answer is ``ACCEPTED`` clear.
+- Once the quiesce reports the internal ring empty (32 cycles with no word
+  sent, above the 29-cycle transit), every frame still on the list was lost,
+  and the list is cleared. After every power-down the list is empty, so the
+  two low tag bits again name exactly one frame in flight. The report now
+  also waits for the word sent in its own cycle, which a quiesce that starts
+  in the cycle after a frame was sent would otherwise miss for one cycle,
+  and the clear would drop that frame.
+- When the sequencer acts on a fall of ``trig_pwr_good`` with ``ON`` set
+  (the ``FAULT`` pulse), every frame still in the internal ring is dropped
+  from the answer path, as a FIFO clear drops it. Execution on return would
+  otherwise let a write sent before the fault act up to 12 cycles after it,
+  so that a clear of ``FAULT`` or a set of ``ON`` undid the fault. Frames for
+  a tile that were executed lose their effect with the tile's power.
+- The answer of a returning frame is taken only when the answer FIFO has
+  room, the ``fab_clk`` side is out of its reset handshake, no power fault
+  is being acted on and the frame was kept through any FIFO clear, and a
+  frame for the top is executed in exactly those cycles. ``ACCEPTED`` set
+  thus always means executed.
+
+Execution on return moves a frame for the top later by its transit through
+the internal ring (up to 29 cycles), which the D budget already holds for
+frames for a tile, so the chip ring's timing is unchanged. Frames for the
+top still need the internal ring, so with the tiles off they pass the
+bypass registers, and in a quiesce they are answered not accepted, as
+before.
+
+A reset undoes a frame's effect rather than its answer: ``fab_rst_n``
+returns every register that a frame can write to its reset value and
+clears the answer path, so a frame executed in the cycles before
+``fab_rst_n`` acts leaves not accepted, and reads back as not executed.
+
+Layout
+~~~~~~
+
+The mend changes the top's netlist inside the ring node's ``fab_clk`` side
+(about 30 registers and their logic, and the ``FAULT`` pulse as a new input),
+and a read of a top register now
+passes the read mux on the return path. An edit of the routed release 1.1
+database would have to join a second copy of the read mux to the
+registers of ``dtf_top_regs``, ``dtf_recovery`` and ``dtf_capture``, because
+the released read mux ends inside the injection's word multiplexer and no
+net carries its output alone. The top is therefore laid out again from
+release 1.1's sources with the mend, by the released top flow in its own
+work folder (``make answer-final``, ``build/dtf_top_answer``), with release
+1.0's tile views and GDS. The west pins are fixed at release 1.0's places,
+so the new top keeps the released abstract: ports, pin shapes, pin order and
+outline are held by ``[frozen]`` in ``signoff/dtf_top_answer.toml`` against
+release 1.0's top as ``make`` rebuilds it.

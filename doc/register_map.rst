@@ -15,10 +15,12 @@ Access types:
 - W1C: a written 1 clears the bit, a written 0 leaves it.
 - WP: write pulse. The write acts once and the register reads 0.
 
-This map is that of release 1.1. Release 1.0 has neither ``REVISION`` nor
-``REC_HOLDOFF``. Their addresses are unused there, so they read 0 and
-writes to them change nothing, and software can tell the two releases apart
-by reading ``REVISION``. Every other register is the same in both releases.
+This map is that of release 1.1, and the top that is handed off (release
+1.1 with the ring answer mend) has the same map. Release 1.0 has neither
+``REVISION`` nor ``REC_HOLDOFF``. Their addresses are unused there, so they
+read 0 and writes to them change nothing, and software can tell release 1.0
+apart by reading ``REVISION``. Every other register is the same in every
+release.
 
 Tile registers
 --------------
@@ -118,8 +120,12 @@ Top registers
 -------------
 
 The top answers frames with ``UNIT`` 0 whether the tiles are up or off,
-except in the quiesce windows of a power transition. ``fab_rst_n`` resets
-these registers, and ``ring_rst_n`` leaves them.
+except in the quiesce windows of a power transition and for frames still in
+the internal ring when the sequencer acts on a power fault. The ring node
+executes a frame for the top when it comes back from the internal ring, so
+a frame answered with ``ACCEPTED`` clear has changed nothing and can be sent
+again. ``fab_rst_n`` resets these registers, and ``ring_rst_n`` leaves
+them.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +252,8 @@ therefore stay disabled while a signature loads:
    signature already uses the new holdoff.
 
 Every frame of the load must come back with ``ACCEPTED`` set. A frame that
-comes back with it clear was not executed, because the tiles were not up or
-the ``fab_clk`` side was in reset. If ``PWR_STATUS`` then shows ``FAULT``,
-the tiles lost power and their registers. Software
-clears ``FAULT`` by writing 0x10 to ``PWR_STATUS`` and starts again at
-step 1.
+comes back with it clear was not executed, because the tiles were not up,
+the ``fab_clk`` side was in reset or the frame was in the internal ring at a
+power fault. If ``PWR_STATUS`` then shows ``FAULT``, the tiles lost power
+and their registers. Software clears ``FAULT`` by writing 0x10 to
+``PWR_STATUS`` and starts again at step 1.
