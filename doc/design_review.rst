@@ -305,3 +305,75 @@ column come from the ECO's runs (record ``dtf_top_holdoff``).
        sign-off ``clocks`` reads the furthest port register 40.2 ps from the
        mean at SS (record ``dtf_top_holdoff``). (c) the specification
        sections named.
+
+Ring answer mend review
+-----------------------
+
+Two faults of the ring node were found in releases 1.0 and 1.1 by cases
+run against the Interface specification (A1, A2). The mend (implementation
+plan, Ring answer mend) was then reviewed in the same way as the plan, by
+working cases through the patched RTL, which gave three more (A3 to A5).
+The bench cases named here are in ``eco/ring_answer/tb.patch``. Each failed
+on release 1.1's RTL or, where release 1.1 did not have the fault, on a
+scratch copy of the mended RTL without the fix, and passes on the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - A1
+     - A write of 0x48 to ``CAP_POST`` with ``trig_pwr_good`` falling 8 to
+       24 ``fab_clk`` cycles after its ``DATA`` byte left with ``CTL`` 0x80,
+       and ``CAP_POST`` then read 0x48. The node executed frames for the top
+       as it sent them, and the clamps dropped the frame before it returned.
+     - serious
+     - A frame for the top is executed when it comes back whole and its
+       answer is taken.
+     - ``test=power``: writes to ``CAP_POST``, ``CAP_TRIG`` and
+       ``REC_HOLDOFF`` and a read caught by a fault at 30 points, each
+       checked against the read-back; ``test=resets``: ``ring_rst_n`` at 35
+       points of two top writes' passage
+   * - A2
+     - After a fault that lost frame n and a quiesce that discarded n+1 to
+       n+3, frame n+4 (a read of ``ID`` 19 cycles after ``trig_pwr_req``
+       fell) left not accepted, in 8 of 52 cases, and at 1.88 ns with mixed
+       frames. It was matched to n's entry, which shared its two tag bits.
+     - serious
+     - The list of frames in flight is cleared once the quiesce reports
+       the internal ring empty.
+     - ``test=power``: reads of ``ID`` and mixed tile and top frames over 0
+       to 3 idle bytes and several fault times; ``test=registers``: mixed
+       frames at 1.88 ns
+   * - A3
+     - With ``ON`` set for one cycle (cleared during the power-up), a
+       frame that started in that cycle was dropped from the list by a
+       ring-empty report that had not yet seen its first word. The tile
+       executed it and it left not accepted.
+     - minor
+     - The report also waits for the word sent in its own cycle.
+     - ``test=power``: a tile write and a ``CAP_POST`` write swept over the
+       single ``ON`` cycle
+   * - A4
+     - With execution on return, a ``PWR_STATUS`` write clearing ``FAULT``
+       or a ``PWR_CTRL`` write setting ``ON`` that was in flight at a fault
+       acted up to 12 cycles after it, so the new fault was cleared or the
+       tiles were requested again.
+     - minor
+     - When the sequencer acts on the fall with ``ON`` set, every frame in
+       the internal ring is dropped from the answer path. Interface
+       specification, Internal ring and Requests that meet.
+     - ``test=power``: both writes swept over the fault time, ``FAULT``
+       and ``ON`` read back
+   * - A5
+     - The specification still said that the top executes a frame as it is
+       sent, that at most two frames are in flight (three at 2 ns), and that
+       frames in the internal ring complete at a ``ring_rst_n``.
+     - minor
+     - Interface specification, Chip ring, Internal ring and Resets; Ring
+       register map, Top registers.
+     - the sections named

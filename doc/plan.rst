@@ -714,8 +714,9 @@ and a read of a top register now
 passes the read mux on the return path. An edit of the routed release 1.1
 database would have to join a second copy of the read mux to the
 registers of ``dtf_top_regs``, ``dtf_recovery`` and ``dtf_capture``, because
-the released read mux ends inside the injection's word multiplexer and no
-net carries its output alone. The top is therefore laid out again from
+the released read mux feeds only the injection's word multiplexer and the
+released synthesis keeps no net named for its output (``reg_rdata`` is gone
+from ``1_2_yosys.v``). The top is therefore laid out again from
 release 1.1's sources with the mend, by the released top flow in its own
 work folder (``make answer-final``, ``build/dtf_top_answer``), with release
 1.0's tile views and GDS. The west pins are fixed at release 1.0's places,

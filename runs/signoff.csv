@@ -30,6 +30,22 @@ dtf_top,setup_slack_ns,0.008633
 dtf_top,synth_cells,9866
 dtf_top,timed_endpoints,16101
 dtf_top,wire_length_um,252392
+dtf_top_answer,bench_snapshots_per_cycle,8
+dtf_top_answer,bench_sustained_end_ns,45280.1
+dtf_top_answer,bench_sustained_start_ns,42457.9
+dtf_top_answer,cell_area_um2,2291.92
+dtf_top_answer,core_area_um2,98804
+dtf_top_answer,die_area_um2,99951.1
+dtf_top_answer,excepted_endpoints,502
+dtf_top_answer,exceptions,18
+dtf_top_answer,hold_slack_ns,0.007411
+dtf_top_answer,max_delays_ns,1.176
+dtf_top_answer,period_ns,1.176
+dtf_top_answer,power_mw,94.0486
+dtf_top_answer,setup_slack_ns,0.04354
+dtf_top_answer,synth_cells,10136
+dtf_top_answer,timed_endpoints,16365
+dtf_top_answer,wire_length_um,252483
 dtf_top_holdoff,bench_snapshots_per_cycle,8
 dtf_top_holdoff,bench_sustained_end_ns,45280.1
 dtf_top_holdoff,bench_sustained_start_ns,42457.9

@@ -22,6 +22,22 @@ gds = "build/dtf_top_answer/results/asap7/dtf_top/base/6_final.gds"
 start = "build/dtf_top/results/asap7/dtf_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# The new top replaces release 1.1's, so it may be no worse than that top's
+# sign-off (record dtf_top_holdoff: 94.00 mW, setup +8.8 ps at SS, hold
+# +6.3 ps at FF). The mend adds about 30 registers to the top's 1,830, so
+# power may grow by 0.5%.
+[[goal]]
+figure = "power_mw"
+max = 94.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0088
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0063
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -116,8 +132,8 @@ reason = "the ring node's reset handshake levels between its fab_clk and ring_cl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_request_fifo.write_gray*", "u_ring_node.u_request_fifo.read_gray*", "u_ring_node.u_answer_fifo.write_gray*", "u_ring_node.u_answer_fifo.read_gray*",
-        "u_ring_node.u_answer_fifo.read_binary*"]
-reason = "Gray-coded FIFO pointers, a synchronizer for each bit; synthesis merges the answer FIFO's top Gray read bit with its top binary bit, so that register also crosses"
+        "u_ring_node.u_answer_fifo.read_binary*", "u_ring_node.u_answer_fifo.write_binary*", "u_ring_node.u_request_fifo.write_binary*"]
+reason = "Gray-coded FIFO pointers, a synchronizer for each bit; a pointer's top Gray bit equals its top binary bit, and synthesis keeps one register for both (the answer FIFO's read pointer, and in this top both FIFOs' write pointers), so that register crosses"
 
 [[crossing]]
 scheme = "qualified"

@@ -77,3 +77,9 @@ answer-faults:
 answer-pins:
 	{ echo "# Written by make answer-pins from release 1.0's 3_2_place_iop.tcl"; \
 	  grep -v -E -- '-pin_name (core|uncore)_tap' $(TOP_RESULTS)/3_2_place_iop.tcl; } > $(ANSWER_DIR)/pins_released.tcl
+
+# Picture of the routed strip: tiles, SRAMs, cells, registers and the clock tree
+.PHONY: answer-picture
+answer-picture:
+	PICTURE_ODB=$(ANSWER_RESULTS)/6_final.odb PICTURE_BOXES=$(ANSWER_TOP_WORK)/boxes_route.tsv openroad -no_init -exit flow/dtf_top/picture.tcl
+	python3 flow/dtf_top/picture.py $(ANSWER_TOP_WORK)/boxes_route.tsv runs/dtf_top_answer_route.png 1600
