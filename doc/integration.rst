@@ -8,19 +8,16 @@ clock, time and test the block. The ports, registers and behaviour are in the
 Interface specification and the Ring register map, and the sizes and budgets
 are derived in the Jackrabbit-DTF implementation plan.
 
-Both levels are signed off. ``make signoff`` from an empty build at commit
-9cbeec0, the run of release 1.0 (record ``dtf_release``), ends in SIGNOFF
-PASS on the tile and on the top in all three modes. Setup, hold, slew and
-the port registers' clock window are met at every corner, clock slew at the
-typical corner (55.1 ps against 60 ps), and the static drop is within 2.0%
-on each rail. The figures below come from that run unless they name
-another.
-
-Release 1.1 adds the flush holdoff as an ECO on the released top (release
-note 1.1). Its pins, pin order, outline, supplies, bumps, clocks and port
-budgets are those of release 1.0, and its own sign-off passes in all three
-modes (record ``dtf_top_holdoff``). Where the two releases differ, the
-notes below say so.
+The block that is handed off is release 1.1.1: release 1.1 with the ring
+answer mend, its top laid out again beside release 1.0's tile (release note
+1.1.1). Both levels are signed off in all three modes (records
+``dtf_release`` for the tile and ``dtf_top_answer`` for the top). Setup,
+hold, slew and the port registers' clock window are met at every corner,
+clock slew at the typical corner (47.3 ps against 60 ps), and the static
+drop is within 2.0% on each rail. The top keeps release 1.0's and 1.1's
+ports, pin shapes, pin order and outline, and its supplies, bumps and port
+budgets are theirs. Figures of the top below come from its sign-off run
+(record ``dtf_top_answer``) unless they name another run.
 
 Placement and pins
 ------------------
@@ -77,8 +74,10 @@ under the bumps. Every signal pin lies on the die edge.
      - M4
      - spread from y = 46.8 to 103.2 um
 
-The flow places the west pins, so their order can change from run to run,
-and the taps are fixed by the floorplan. The exact pin boxes are in the block's LEF. Inside, the tile (``dtf_tile``,
+The released flow placed the west pins and the floorplan fixes the taps.
+The top that is handed off takes every west pin at release 1.0's place
+(``eco/ring_answer/pins_released.tcl``), so its pin boxes are those of the
+released LEF. Inside, the tile (``dtf_tile``,
 91.26 um square) is placed eight times in one row at y = 6.48 um with a
 pitch of 101.088 um.
 
@@ -113,12 +112,12 @@ x = 25 um. An M9 strap of the bump's rail lies under every site. The map is
 The block's static drop was solved from these sites at the workload's power.
 At 1.25 times that power, the tile's and the top's drops together read 1.30%
 on VDD_TRIG, 1.97% on VDD and 1.90% on VSS, against 3% (``make ir-peak`` in
-``make signoff`` at 9cbeec0, derived in the implementation plan under Static
-drop). The VDD and VSS figures are estimates, because the SRAM power rests
-on its typical-only view and the 3 mW budget. The whole block drew an
-estimated 93.98 mW in that run at the typical corner: 75.2 mW on VDD_TRIG
-(eight tiles at 9.40 mW) and 18.8 mW on VDD, of which the two SRAMs count
-10.88 mW.
+the whole-target run of release 1.1.1, record ``release_1.1.1``, derived in
+the implementation plan under Static drop). The VDD and VSS figures are
+estimates, because the SRAM power rests on its typical-only view and the
+3 mW budget. The whole block drew an estimated 94.05 mW in that run at the
+typical corner: 75.2 mW on VDD_TRIG (eight tiles at 9.40 mW) and 18.8 mW on
+VDD, of which the two SRAMs count 10.88 mW.
 
 Clocks
 ------
@@ -132,7 +131,7 @@ Clocks
   only by the ring node at the west end.
 - Scan shift runs both clocks at 100 MHz.
 
-.. list-table:: Mean clock arrival at the port registers (``make signoff`` at 9cbeec0)
+.. list-table:: Mean clock arrival at the port registers (record ``dtf_top_answer``)
    :header-rows: 1
 
    * - Clock
@@ -140,19 +139,21 @@ Clocks
      - TT
      - FF
    * - ``fab_clk``
-     - 0.92 ns
-     - 0.70 ns
-     - 0.57 ns
+     - 0.916 ns
+     - 0.697 ns
+     - 0.566 ns
    * - ``ring_clk``
-     - 0.16 ns
-     - 0.12 ns
-     - 0.09 ns
+     - 0.157 ns
+     - 0.114 ns
+     - 0.090 ns
 
-In that run every port register lies within the 58.8 ps window around the
-mean at every corner; the farthest, ``u_control_pipe.position_rst_n[4]``,
-is 40.7 ps from it at SS, 38.7 ps at TT and 35.4 ps at FF. The flow's last
+Every port register lies within the 58.8 ps window around the mean at
+every corner. The farthest, ``u_recovery.flush_req``, is 24.7 ps from it at
+SS, 22.5 ps at TT and 19.3 ps at FF. Release 1.1's top had 0.919 ns at SS,
+so the new top's clock reaches its port registers 2.4 ps earlier. The flow's last
 stage before the GDS holds the window on the routed database by Vt swaps of
-the clock buffers (``flow/dtf_top/eco_clock.tcl``).
+the clock buffers (``flow/dtf_top/eco_clock.tcl``), which made no swap on
+the new top.
 
 Inside the top, ``fab_clk`` runs from the west pin on a trunk to channel 3,
 where one balanced tree feeds the eight tiles' clock gates and another the
@@ -307,11 +308,10 @@ Scan
   (``BIST_CTRL``, ``BIST_STATUS``).
 
 The chain lengths are those that ``make scan-shift`` shifted through the
-final netlists in ``make signoff`` at 9cbeec0: 4,305 flops on chains 0 to 6,
-4,302 on chain 7 and 457 on chain 8.
-In release 1.1 the sixteen holdoff registers sit in chain 2, which then
-runs through 185 of the top's own registers and 4,321 flops in all
-(``make holdoff-checks``).
+final netlists of release 1.1.1 (record ``release_1.1.1``): 4,311 flops on
+chains 0 to 6, 4,304 on chain 7 and 457 on chain 8. The flow stitched the
+new top's chains again, so they differ from release 1.0's (4,305, 4,302 and
+457) and release 1.1's.
 
 Chip ring
 ---------
@@ -371,9 +371,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds each level's views and collects them with both
-databases and the UPF under ``build/handoff/``, with release 1.1's top and
-release 1.0's tile. ``make handoff-1.0`` collects release 1.0's top in the
-same form under ``build/handoff-1.0/``. It fails when any of the 25
+databases and the UPF under ``build/handoff/``, with the new top (release
+1.1.1) and release 1.0's tile. ``make handoff-1.1`` and ``make
+handoff-1.0`` collect release 1.1's and release 1.0's tops in the same form
+under ``build/handoff-1.1/`` and ``build/handoff-1.0/``. It fails when any of the 25
 files is missing or empty, and writes a ``MANIFEST`` with the SHA-256 of
 each file.
 

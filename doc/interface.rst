@@ -10,14 +10,17 @@ sequencer. This document gives what is seen at the ports and in the registers,
 fully enough to verify the design from it. The register addresses are in
 the Ring register map.
 
-This specification describes the top that is handed off: release 1.1 with
-the ring answer mend, laid out again beside release 1.0's tile
-(Jackrabbit-DTF implementation plan, Ring answer mend). Release 1.1 differs
-from release 1.0 in the flush holdoff of the recovery register (Recovery and
-flush) and in its two top registers, ``REVISION`` and ``REC_HOLDOFF``. The
-mend changes only when the ring node executes a frame for the top and which
-frames it answers as accepted (Chip ring, Internal ring), and ``REVISION``
-still reads 0x11. A statement that names no release holds for all three.
+This specification describes the top that is handed off, release 1.1.1:
+release 1.1 with the ring answer mend, laid out again beside release 1.0's
+tile (Jackrabbit-DTF implementation plan, Ring answer mend). Release 1.1
+differs from release 1.0 in the flush holdoff of the recovery register
+(Recovery and flush) and in its two top registers, ``REVISION`` and
+``REC_HOLDOFF``. The mend changes only when the ring node executes a frame
+for the top and which frames it answers as accepted, and ``REVISION`` still
+reads 0x11. The Chip ring and Internal ring sections, and the rows on frames
+in flight under Resets and Requests that meet, describe release 1.1.1. A
+statement that names release 1.1 holds for release 1.1.1 too, and any other
+statement that names no release holds for all three.
 
 Cycle numbers count ``fab_clk`` rising edges. "Edge E\ *n*" is the *n*-th
 ``fab_clk`` edge after the cycle in which a tap is present at the port.

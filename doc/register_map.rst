@@ -15,8 +15,8 @@ Access types:
 - W1C: a written 1 clears the bit, a written 0 leaves it.
 - WP: write pulse. The write acts once and the register reads 0.
 
-This map is that of release 1.1, and the top that is handed off (release
-1.1 with the ring answer mend) has the same map. Release 1.0 has neither
+This map is that of release 1.1, and release 1.1.1, the top that is
+handed off (release 1.1 with the ring answer mend), has the same map. Release 1.0 has neither
 ``REVISION`` nor ``REC_HOLDOFF``. Their addresses are unused there, so they
 read 0 and writes to them change nothing, and software can tell release 1.0
 apart by reading ``REVISION``. Every other register is the same in every

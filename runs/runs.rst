@@ -374,3 +374,15 @@ Top (``dtf_top``)
      - 0 router violations, sign-off routing and DRC pass
      - ECO database equal to ``dtf_top_holdoff``'s, 94.00 mW and VDD drop
        1.58%, both estimates
+   * - ``dtf_top_answer``, the top laid out again with the ring answer mend
+     - 3790c55 with ``eco/flush_holdoff`` and ``eco/ring_answer`` patches,
+       tile views of release 1.0
+     - the released top flow from synthesis to GDS with release 1.0's west
+       pins, SIGNOFF PASS of ``dtf_top_answer`` in all three modes
+     - +43.5
+     - 0
+     - +7.4
+     - 0 after global routing
+     - 0 router violations, sign-off routing, DRC and LVS pass
+     - 959 x 104 um die, 10,136 cells synthesized, 94.05 mW and VDD drop
+       1.58%, both estimates
