@@ -44,7 +44,8 @@ Sign-off
    * - Check
      - Result
    * - verdict, modes ``func``, ``tiles_off``, ``shift``
-     - SIGNOFF PASS, 31 checks (record ``release_1.1.1``)
+     - SIGNOFF PASS, 31 checks (record ``release_1.1.1``), also with
+       ``--release``
    * - ``equiv`` against the patched synthesis
      - pass, 1,858 of 1,858 registers' next states
    * - ``frozen`` against release 1.0's top as ``make`` rebuilds it

@@ -54,6 +54,12 @@ bounds), and its goals, which that run did not yet have, pass::
 The tile's figures equal those of the release run (setup +1.8 ps, hold
 +4.6 ps, 9.40 mW).
 
+On the same build and checkout, ``signoff run signoff/dtf_top_answer.toml
+--release -j 12`` with its own output folder (05:30 to 05:56 UTC) ended in
+``SIGNOFF PASS dtf_top_answer: 31 passed; not applicable: antenna, rebuilt,
+faults``. The tile's ``--release`` was not run again here; it passed on the
+same tile inputs in the runs of release 1.0 and 1.1.
+
 Own checks
 ----------
 

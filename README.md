@@ -115,7 +115,8 @@ of 72c1a6c (24 December 2026, 88 minutes, 0 failed steps; record
 the new top (31 checks in `func`, `tiles_off` and `shift`, `equiv`,
 `frozen` and the goals included), collected the hand-off folder (25 of 25
 files), and ran the project's own checks on both levels' final netlists
-and databases with all their planted faults caught. That run reused the
+and databases with all their planted faults caught. The new top's
+sign-off also passed with `--release` on that build. That run reused the
 content-stamped flow stages of a build made the same day from an empty
 folder (the tile and release 1.0's top from c1caee2, the new top from
 4392b7f, whose inputs equal 72c1a6c's), so its flows were not run again
