@@ -121,8 +121,9 @@ content-stamped flow stages of a build made the same day from an empty
 folder (the tile and release 1.0's top from c1caee2, the new top from
 4392b7f, whose inputs equal 72c1a6c's), so its flows were not run again
 from an empty `build/`. A run of the whole target from an empty `build/`
-at this commit has not been made. CI (`.ci/run`) passed on 4392b7f in a
-fresh clone with an empty HOME (11 passed, 0 failed). `signoff/pending` is
+at this commit has not been made. CI (`.ci/run`) passed on ccdf674 in a
+fresh clone with an empty HOME (11 passed, 0 failed); later commits change
+documents only. `signoff/pending` is
 empty.
 
 The ring answer mend and its layout are recorded in
