@@ -67,19 +67,29 @@ handoff-1.0:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on the tile
-# and on the top that is handed off, and the project's own checks. Every step
-# runs, and the target fails at the end if any step failed, so that one run
-# lists all the open work. The tile's sign-off run needs only the tile and
-# runs beside the tops' flows, at 4 jobs (output in build/signoff/dtf_tile.log).
-# Release 1.0's top is laid out too, because the new top keeps its abstract
-# ([frozen] in signoff/dtf_top_answer.toml). The two top flows run side by
-# side at their fixed ten threads.
+# and on each top whose figures runs/signoff.csv records, and the project's
+# own checks on the top that is handed off. Every step runs, and the target
+# fails at the end if any step failed, so that one run lists all the open
+# work. The tile's sign-off run needs only the tile and runs beside the
+# tops' flows, at 4 jobs (output in build/signoff/dtf_tile.log).
+# - dtf_top: release 1.0's top, which the ECO of release 1.1 starts from and
+#   whose abstract the new top keeps ([frozen] in signoff/dtf_top_answer.toml).
+# - dtf_top_holdoff: release 1.1's top, the flush holdoff ECO on release
+#   1.0's routed top. Its start check reads release 1.0's sign-off report, so
+#   it comes after that run.
+# - dtf_top_answer: the top laid out from release 1.1's sources with the ring
+#   answer mend (release 1.1.1), which make handoff collects.
+# Release 1.0's top and the new top are laid out side by side (make -j 2),
+# each flow step at its fixed ten threads.
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 12
 # The netlist checks are single simulations and timing runs of up to
 # NETLIST_THREADS (4) threads each, run three at a time.
 NETLIST_JOBS ?= 3
 signoff_steps := \
+  "signoff run signoff/dtf_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top" \
+  "$(MAKE) holdoff-final holdoff-handoff" \
+  "signoff run signoff/dtf_top_holdoff.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_holdoff" \
   "signoff run signoff/dtf_top_answer.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/dtf_top_answer" \
   "$(MAKE) handoff" \
   "$(MAKE) answer-checks" \
@@ -93,8 +103,8 @@ signoff:
 	mkdir -p build/signoff; \
 	signoff run signoff/dtf_tile.toml -j $(SIGNOFF_TILE_JOBS) --out build/signoff/dtf_tile > build/signoff/dtf_tile.log 2>&1 & \
 	tile_signoff=$$!; \
-	echo "=== $(MAKE) -j 2 top-final answer-handoff"; \
-	$(MAKE) -j 2 top-final answer-handoff || { echo "FAILED: top-final answer-handoff"; failed=$$((failed + 1)); }; \
+	echo "=== $(MAKE) -j 2 top-final top-handoff answer-handoff"; \
+	$(MAKE) -j 2 top-final top-handoff answer-handoff || { echo "FAILED: top-final top-handoff answer-handoff"; failed=$$((failed + 1)); }; \
 	wait $$tile_signoff || { echo "FAILED: signoff run signoff/dtf_tile.toml"; failed=$$((failed + 1)); }; \
 	tail -n 40 build/signoff/dtf_tile.log; \
 	for step in $(signoff_steps); do \

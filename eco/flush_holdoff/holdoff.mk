@@ -14,7 +14,9 @@ HOLDOFF_PATCHES := $(addprefix $(HOLDOFF_DIR)/,rtl.patch model.patch tb.patch de
 HOLDOFF_RTL := $(addprefix $(HOLDOFF_SRC)/,$(shell python3 -c 'import json; top = json.load(open("$(ROOT)/design.json"))["files"]; \
   tile = set(json.load(open("$(ROOT)/designs/dtf_tile.json"))["files"]) - {"rtl/dtf_pkg.sv", "rtl/dtf_clock_gate.sv"}; \
   print(" ".join(f for f in top if f not in tile))'))
-HOLDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job at a time (-j 1) also under a caller's -j, as the top's flow
+# (TOP_ORFS in flow/dtf_top/top.mk).
+HOLDOFF_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dtf_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=holdoff NUM_CORES=$(TOP_CORES) \
   VERILOG_FILES="$(HOLDOFF_RTL)" TILE_VIEWS=$(TOP_VIEWS)
 

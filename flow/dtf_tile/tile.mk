@@ -17,7 +17,9 @@ TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
 TILE_REV ?=
 TILE_RTL_ROOT := $(if $(TILE_REV),$(TILE_WORK)/rtl/$(TILE_REV),$(ROOT))
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job at a time (-j 1) also under a caller's -j, as the top's flow
+# (TOP_ORFS in flow/dtf_top/top.mk).
+TILE_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dtf_tile/config.mk WORK_HOME=$(TILE_WORK) \
   FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=8 TILE_RTL_ROOT=$(TILE_RTL_ROOT)
 

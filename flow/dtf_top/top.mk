@@ -17,9 +17,12 @@ TOP_REV ?=
 TOP_RTL_ROOT := $(if $(TOP_REV),$(TOP_WORK)/rtl/$(TOP_REV),$(ROOT))
 TOP_VIEWS := $(TOP_WORK)/tile_views
 
-# Threads of each flow step: ten, beside the tile's sign-off run at four jobs
+# Threads of each flow step: ten, beside the tile's sign-off run at four jobs.
+# The flow's do- targets are independent phony targets (do-finish and do-gds,
+# and the steps inside do-finish, each read what the one before writes), so
+# the flow's make runs one job at a time (-j 1) also under a caller's -j.
 TOP_CORES ?= 10
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/dtf_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
   TOP_RTL_ROOT=$(TOP_RTL_ROOT) TILE_VIEWS=$(TOP_VIEWS)
 
