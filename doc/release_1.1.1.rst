@@ -30,10 +30,12 @@ bench cases in ``eco/ring_answer/tb.patch``. The top is laid out again from
 those sources by the released top flow, with release 1.0's west pins, beside
 release 1.0's tile (implementation plan, Ring answer mend; record
 ``runs/dtf_top_answer.rst``). It is the only top that ``make handoff``
-collects. Release 1.1's top (``make holdoff-final``, ``make handoff-1.1``)
-and release 1.0's (``make handoff-1.0``) can still be built, and the ECO
-scripts of release 1.1 in ``eco/flush_holdoff/`` run as at commit ed68d92,
-but ``make signoff`` and CI no longer run them.
+collects. ``make signoff`` also builds release 1.0's top and release 1.1's
+(the ECO of ``eco/flush_holdoff/``, ``make holdoff-final``, as at commit
+ed68d92) and signs both off, since ``runs/signoff.csv`` records their
+figures; ``make handoff-1.0`` and ``make handoff-1.1`` collect their
+hand-off folders. CI runs the bench of release 1.1.1's sources, not release
+1.1's.
 
 Sign-off
 --------
@@ -64,6 +66,9 @@ Sign-off
      - 27 of 30, 19 of 20 control
 
 The tile is release 1.0's and its sign-off passes as before (28 checks).
+``make signoff`` from a clean checkout of commit 112230d with an empty
+``build/`` gave the same figures for the tile and all three tops (record
+``release_1.1.1_repeat``).
 
 Integration
 -----------

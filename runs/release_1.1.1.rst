@@ -78,6 +78,6 @@ checks' faults (scan shift, four-state, power-down, memory BIST and flat
 timing), 31 caught lines in all.
 
 Not run in this target: release 1.0's top's and release 1.1's top's
-sign-off and checks, which no longer belong to ``make signoff`` (release
-note 1.1.1). No tool read the UPF, since none on this machine takes it
-whole, and the SRAMs have no slow or fast view.
+sign-off and checks, which ``make signoff`` did not hold at 72c1a6c (it
+signs off both tops again from commit 112230d on). No tool read the UPF,
+since none on this machine takes it whole, and the SRAMs have no slow or fast view.

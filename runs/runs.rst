@@ -168,6 +168,15 @@ Tile (``dtf_tile``)
      - 0
      - 0 router markers, sign-off ``drc`` and ``lvs`` pass
      - database, netlist and views equal to the repeat run's, 9.40 mW
+   * - ``release_1.1.1_repeat``, ``make signoff`` at 112230d (release 1.1.1)
+     - 3790c55, 12 terms
+     - the whole flow from an empty ``build/``, SIGNOFF PASS
+     - +1.8
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, sign-off ``drc`` and ``lvs`` pass
+     - database, netlist and views equal to the repeat run's, 9.40 mW
 
 Top (``dtf_top``)
 -----------------
@@ -386,3 +395,16 @@ Top (``dtf_top``)
      - 0 router violations, sign-off routing, DRC and LVS pass
      - 959 x 104 um die, 10,136 cells synthesized, 94.05 mW and VDD drop
        1.58%, both estimates
+   * - ``release_1.1.1_repeat``, ``make signoff`` at 112230d (release 1.1.1)
+     - 3790c55 with ``eco/flush_holdoff`` and ``eco/ring_answer`` patches,
+       tile views of the same run
+     - the whole flow of all three tops from an empty ``build/``, SIGNOFF
+       PASS of ``dtf_top``, ``dtf_top_holdoff`` and ``dtf_top_answer`` in
+       all three modes
+     - +43.5 (new top; +8.6 and +8.8 for releases 1.0 and 1.1)
+     - 0
+     - +7.4 (new top; +10.3 and +6.3)
+     - 0 after global routing
+     - 0 router violations, sign-off routing, DRC and LVS pass
+     - figures equal to ``runs/signoff.csv``, release 1.0's database equal
+       to the repeat run's, 94.05 mW and VDD drop 1.58%, both estimates

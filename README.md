@@ -21,7 +21,9 @@ release 1.0's west pins, beside release 1.0's tile, and both levels end in
 SIGNOFF PASS: the tile (`signoff/dtf_tile.toml`, 28 checks) and the top
 (`signoff/dtf_top_answer.toml`, 30 checks in `func`, `tiles_off` and
 `shift`, `equiv` and `frozen` included). The figures below come from the
-whole-target run of `runs/release_1.1.1.rst` unless a row names another.
+whole-target run of `runs/release_1.1.1_repeat.rst` (from an empty
+`build/`), which equal those of `runs/release_1.1.1.rst`, unless a row names
+another.
 
 Earlier releases stay in the tree. **Release 1.0** is commit 9cbeec0
 (release note `doc/release_1.0.rst`), and its `rtl/`, `model/`, `tb/` and
@@ -29,10 +31,11 @@ Earlier releases stay in the tree. **Release 1.0** is commit 9cbeec0
 (`doc/release_1.1.rst`): the flush holdoff (`REC_HOLDOFF` at 0x030,
 `REVISION` at 0x002) as an ECO on release 1.0's routed top, with its patches
 in `eco/flush_holdoff/`. Release 1.1.1's sources are release 1.1's patches
-with those of `eco/ring_answer/` on top. Release 1.1's ECO scripts
-(`eco/flush_holdoff/eco.tcl` and the stages of `holdoff.mk`) still run by
-`make holdoff-final` as at ed68d92, but `make signoff` and CI no longer run
-them.
+with those of `eco/ring_answer/` on top. `make signoff` builds and signs
+off the tops of all three releases, whose figures `runs/signoff.csv`
+records: release 1.0's (`signoff/dtf_top.toml`), release 1.1's ECO on it
+(`make holdoff-final`, `signoff/dtf_top_holdoff.toml`, as at ed68d92) and
+release 1.1.1's.
 
 ## Targets
 
@@ -91,8 +94,8 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 | `make answer-src`, `make answer-final`, `make answer-handoff` | release 1.1.1: release 1.1's sources with the ring answer mend in `build/ring_answer/src`, and its top laid out by the released top flow in `build/dtf_top_answer`, with release 1.0's west pins, then its views |
 | `make handoff` | the tile's and release 1.1.1's top's databases, GDS, LEF, Liberty at three corners, netlists, SPEF and SDC by mode, with the UPF, collected under `build/handoff` with a manifest (`make handoff-1.1` and `make handoff-1.0` collect the earlier tops) |
 | `make answer-checks`, `make answer-faults` | scan shift, four-state, power-down and memory BIST simulations, flat timing, static drop at 1.25 times peak and the floorplan checks on the hand-off netlists and databases, and each check's planted faults |
-| `make holdoff-final`, `make holdoff-checks` | release 1.1's top, the ECO on release 1.0's routed top as at ed68d92, and its checks; not part of `make signoff` |
-| `make signoff` | the tile and both tops (release 1.0's, whose abstract the new top keeps, and release 1.1.1's, side by side) from a clean checkout to GDS, the sign-off command on the tile (beside the tops' flows) and on release 1.1.1's top, the hand-off folder, and the project's checks with their faults |
+| `make holdoff-final`, `make holdoff-checks` | release 1.1's top, the ECO on release 1.0's routed top as at ed68d92, and its checks (`make signoff` builds the top and signs it off, but does not run these checks) |
+| `make signoff` | the tile and the tops from a clean checkout to GDS (release 1.0's top and release 1.1.1's side by side, then release 1.1's ECO on release 1.0's), the sign-off command on the tile (beside the tops' flows) and on each of the three tops, the hand-off folder, and the project's checks on release 1.1.1 with their faults |
 
 ## Documents
 
@@ -110,21 +113,22 @@ and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts.
 ## Status
 
 **Release 1.1.1 is signed off.** One `make signoff` from a clean checkout
-of 72c1a6c (24 December 2026, 88 minutes, 0 failed steps; record
-`runs/release_1.1.1.rst`) signed off the tile (SIGNOFF PASS, 28 checks) and
-the new top (31 checks in `func`, `tiles_off` and `shift`, `equiv`,
-`frozen` and the goals included), collected the hand-off folder (25 of 25
-files), and ran the project's own checks on both levels' final netlists
-and databases with all their planted faults caught. The new top's
-sign-off also passed with `--release` on that build. That run reused the
-content-stamped flow stages of a build made the same day from an empty
-folder (the tile and release 1.0's top from c1caee2, the new top from
-4392b7f, whose inputs equal 72c1a6c's), so its flows were not run again
-from an empty `build/`. A run of the whole target from an empty `build/`
-at this commit has not been made. CI (`.ci/run`) passed on ccdf674 in a
-fresh clone with an empty HOME (11 passed, 0 failed); later commits change
-documents only. `signoff/pending` is
-empty.
+of 112230d with an empty `build/` (25 December 2026, 224 minutes, 0 failed
+steps; record `runs/release_1.1.1_repeat.rst`) built the tile, release
+1.0's top and the new top from synthesis and release 1.1's ECO on release
+1.0's top, and ended in SIGNOFF PASS on
+the tile (28 checks), release 1.0's top (30), release 1.1's top (31) and
+the new top (31 in `func`, `tiles_off` and `shift`, `equiv`, `frozen` and
+the goals included), each with its record check against
+`runs/signoff.csv`. It collected the hand-off folder (25 of 25 files), and
+ran the project's own checks on the tile's and the new top's final
+netlists and databases with all 31 planted faults caught. The tile's and
+release 1.0's top's databases, netlists, LEF and Liberty are byte-equal to
+release 1.0's repeat run. The new top's sign-off passed with `--release`
+on the build of `runs/release_1.1.1.rst`; it was not run again on this
+build. CI (`.ci/run`) passed on 112230d in a fresh clone with an empty HOME
+(11 passed, 0 failed); later commits change documents only.
+`signoff/pending` is empty.
 
 The ring answer mend and its layout are recorded in
 `runs/dtf_top_answer.rst`: the bench cases that showed both faults on
