@@ -6,8 +6,7 @@ empty ``build/`` (a link to a new folder), started at 05:01:52 UTC on 25
 December 2026 on this machine's 15 cores at the Makefile's fixed thread
 counts: tile flow 8, each top flow 10 with release 1.0's top and the new top
 side by side, the tile's sign-off run 4 jobs beside them, each top's
-sign-off run 12 after them. Commit 112230d differs from 7891c8e, whose
-``make signoff`` from an empty ``build/`` failed with 4 failed steps, in the
+sign-off run 12 after them. Commit 112230d differs from 7891c8e in the
 Makefiles only: each call of the flow's make runs one job at a time, and the
 target signs off all three tops. Log: the run's console output (not
 committed).
